@@ -8,7 +8,9 @@ TOP_CONFIG := $(TOP_ROOT)/flow/dvt_top/config.mk
 TOP_WORK := $(TOP_ROOT)/build/dvt_top
 TOP_RESULTS := $(TOP_WORK)/results/asap7/dvt_top/base
 TOP_VIEWS ?= $(TOP_WORK)/views
-TOP_THREADS ?= 4
+# Pinned: the router's result depends on the thread count, and the recorded
+# routed top was made at six
+TOP_THREADS := 6
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on make's command
 # line. DFFHQx4 has no scan twin.

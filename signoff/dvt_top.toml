@@ -1,6 +1,14 @@
 include = ["signoff/dvt_top.limits.toml", "signoff/dvt_top.bumps.toml"]
 design = "design.json"
 
+# the top holds eight hardened tiles and ten SRAMs, and its decks and gate-level
+# runs take several times a plain block's
+patience = 4
+
+# clk_axi is clk divided by two outside the block with rising edges aligned, and the
+# two are timed together as synchronous clocks
+related_clocks = [["clk", "clk_axi"]]
+
 [files]
 synth = "build/dvt_top/results/asap7/dvt_top/base/1_2_yosys.v"
 odb = "build/dvt_top/results/asap7/dvt_top/base/6_final.odb"
@@ -56,13 +64,15 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
 # Scan is stitched into the placed top: the flops' scan inputs, the chains'
-# ends at scan_out and the test enables. Functional comparisons hold both
-# test controls low, as the tester does in functional operation.
+# ends at scan_out, the tiles' scan inputs and the test enables. Functional
+# comparisons hold both test controls low, as the tester does in functional
+# operation, and the tiles' scan inputs at the RTL's 0, since a tile reads
+# them only while scan_en is high.
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "u_tile_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps every flop for a scan flop and stitches seventeen chains after global placement; in the RTL scan_in is unread and scan_out is tied low"
+reason = "the flow swaps every flop for a scan flop and stitches seventeen chains after global placement, sixteen of them through the tile row; in the RTL scan_in is unread, scan_out is tied low and every tile's scan_in is tied low"
 
 # Bit 0 of both AXI4-Lite responses is 0 in every response: the slave answers only
 # OKAY (00) and SLVERR (10).
@@ -85,11 +95,3 @@ scheme = "reset"
 from = ["rst_n", "s_axi_aresetn"]
 modes = ["func"]
 reason = "asynchronous reset pins, each synchronized in its own domain by dvt_reset_sync"
-
-# In shift mode scan_mode replaces each synchronized reset by its pin, so that the
-# tester controls it; the pins are held steady through a shift.
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "s_axi_aresetn"]
-modes = ["shift"]
-reason = "in scan mode a mux after the last synchronizer stage passes the reset pin straight to its domain; the tester holds the pin steady while it shifts"

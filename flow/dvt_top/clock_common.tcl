@@ -59,7 +59,12 @@ proc signal_pin { inst direction } {
   error "[$inst getName] has no $direction pin"
 }
 
+# A net never takes the name of an instance: SPEF readers then take its
+# nodes for the instance's pins and leave the net without parasitics.
 proc make_clock_net { name } {
+  if { [[ord::get_db_block] findInst $name] ne "NULL" } {
+    error "clock net $name would share its name with an instance"
+  }
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType CLOCK
   return $net
@@ -112,6 +117,9 @@ proc make_clock_buffer { name master_name x y input_net output_net } {
   set left [expr { [dbu $x] - [$master getWidth] / 2 }]
   set left [expr { $origin_x + round(double($left - $origin_x) / $site) * $site }]
 
+  if { [$block findNet $name] ne "NULL" } {
+    error "clock buffer $name would share its name with a net"
+  }
   set inst [odb::dbInst_create $block $master $name]
   $inst setOrient [$row getOrient]
   $inst setLocation $left $origin_y

@@ -161,12 +161,12 @@ proc build_branch { input_net pins level index } {
   global trunk_y leaf_y trunk_buffer leaf_buffer
   set x [mean_x $pins]
   if { [llength $pins] == 1 } {
-    set net [make_clock_net clk_htree_leaf_$index]
+    set net [make_clock_net clk_htree_leaf_${index}_out]
     make_clock_buffer clk_htree_leaf_$index $leaf_buffer $x $leaf_y $input_net $net
     [lindex $pins 0 1] connect $net
     return [list [list $level $index $x $net $input_net]]
   }
-  set net [make_clock_net clk_htree_${level}_$index]
+  set net [make_clock_net clk_htree_${level}_${index}_out]
   make_clock_buffer clk_htree_${level}_$index $trunk_buffer $x $trunk_y $input_net $net
   set half [expr { [llength $pins] / 2 }]
   set branches [list [list $level $index $x $net $input_net]]
@@ -198,10 +198,10 @@ if { [llength $second_level] != [llength $region_names] } {
 }
 foreach region $region_names branch $second_level {
   lassign $branch level index x net input_net
-  make_clock_buffer clk_${region}_tap $tap_buffer $x $tap_y $input_net [make_clock_net clk_${region}_tap]
+  make_clock_buffer clk_${region}_tap $tap_buffer $x $tap_y $input_net [make_clock_net clk_${region}_tap_out]
 }
 set axi_x [lindex [bterm_centre [$block findBTerm clk_axi]] 0]
-make_clock_buffer clk_axi_tap $tap_buffer $axi_x $tap_y $axi_net [make_clock_net clk_axi_tap]
+make_clock_buffer clk_axi_tap $tap_buffer $axi_x $tap_y $axi_net [make_clock_net clk_axi_tap_out]
 
 # The root of a region's registers or clock gates, made on first use beside
 # the region's tap
@@ -272,17 +272,16 @@ foreach branch $htree {
   }
 }
 
-# Trunk wiring: double width and spacing. The pin's own net keeps the
-# default rule, since a wide wire on the M5 pin breaks its rectangle rule.
+# Trunk wiring: double spacing. Double width is no legal width on M4 to M7
+# (the deck rejects an even multiple of the minimum), and the pin's own net
+# keeps the default rule.
 set tech [ord::get_db_tech]
-set widths {}
 set spacings {}
 foreach layer_name {M2 M3 M4 M5 M6 M7} {
   set layer [$tech findLayer $layer_name]
-  lappend widths $layer_name [expr { 2.0 * [$layer getWidth] / [$tech getDbUnitsPerMicron] }]
   lappend spacings $layer_name [expr { 2.0 * [$layer getSpacing] / [$tech getDbUnitsPerMicron] }]
 }
-create_ndr -name clock_trunk -width $widths -spacing $spacings
+create_ndr -name clock_trunk -spacing $spacings
 foreach branch $htree {
   assign_ndr -ndr clock_trunk -net [[lindex $branch 3] getName]
 }

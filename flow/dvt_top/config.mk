@@ -124,9 +124,17 @@ export GDS_ALLOW_EMPTY = fake.*
 # M8 and M9 carry no resistance in the platform, which stops the power analysis
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
 
-# Repair after the tree and routing
-export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+# Repair after the tree and at global route. With no margins the routed top
+# missed setup by 6.5 ps at SS and hold by 0.4 ps at FF on extracted
+# parasitics, so repair aims 20 ps and 15 ps above zero.
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 15
+
+# Slew and capacitance repair aims 20% inside the limits: a 190 um wire that
+# the placement estimate passed came out at 353 ps against 320 once
+# extracted.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export TNS_END_PERCENT = 100
 
 export OR_SEED = 1

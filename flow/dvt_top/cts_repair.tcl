@@ -34,7 +34,7 @@ proc add_delay_stage { iterm prefix direction } {
   lassign [iterm_centre $iterm] x y
   set x [expr { $x + $direction * 0.6 * ($stage + 1) }]
   set y [nearest_row_y $x $y]
-  set net [make_clock_net ${prefix}_delay_$stage]
+  set net [make_clock_net ${prefix}_delay_${stage}_out]
   $iterm disconnect
   $iterm connect $net
   set buffer [make_clock_buffer ${prefix}_delay_$stage $::env(CLOCK_DELAY_BUFFER) $x $y $upstream $net]
@@ -203,7 +203,7 @@ dict for {inst_name pins} $sram_insts {
     set x [expr { [microns [$box xMax]] + 3.0 }]
   }
   set leaf_input [[signal_pin $best input] getNet]
-  set net [make_clock_net clk_sram_$sram_index]
+  set net [make_clock_net clk_sram_${sram_index}_out]
   set buffer [make_clock_buffer clk_sram_$sram_index $::env(CLOCK_SRAM_BUFFER) $x \
     [nearest_row_y $x $pin_y] $leaf_input $net]
   $buffer setPlacementStatus PLACED

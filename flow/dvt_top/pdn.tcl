@@ -11,11 +11,18 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
+
+# The upper straps are sized for the static drop over the bank columns,
+# where the eight banks and their logic draw about half of the top's own
+# current within 100 um of the east edge. With the bumps 50 um apart per
+# rail, straps of 1.6 um on M8 and M9 at 21.6 and 25 um left 4.8% there;
+# these widths and pitches leave about 1.6%. M8 and M9 carry power alone,
+# and the top's signals hardly use M7.
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 5.0
 
 # Default via arrays above M6 break the cut spacing rules of the
 # technology, so those connections get an explicit cut pitch.
@@ -34,6 +41,6 @@ add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.078 0.078}
 # gets M5 straps of its own, tied to the core's M6 straps above it.
 define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeregfile_128x64} \
   -voltage_domains CORE -halo {0.5 0.5 0.5 0.5} -grid_over_boundary
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.72 -pitch 1.68 -offset 0.4
+add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.624 -pitch 1.68 -offset 0.4
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
