@@ -35,15 +35,20 @@ early: tile-place top-synth
 	signoff run signoff/dvt_tile.toml -j 8 --early $(TILE_PLACED_ODB) --out build/signoff/ci/dvt_tile_early
 	signoff run signoff/dvt_top.toml -j 8 --early $(TOP_SYNTH_NETLIST) --out build/signoff/ci/dvt_top_early
 
-# Every level from a clean checkout to GDS, then the sign-off of each level and our own checks
+# Every level from a clean checkout to GDS and the hand-off views, then the
+# sign-off of each level and the project's own checks. Each of the last three
+# runs even when an earlier one fails, and the target fails if any did.
 signoff:
 	$(MAKE) tile-final
 	$(MAKE) top-tile-views
 	$(MAKE) top-final
 	$(MAKE) top-bumps
-	signoff run signoff/dvt_tile.toml -j 8
-	signoff run signoff/dvt_top.toml -j 8
-	$(MAKE) check-own
+	$(MAKE) handoff
+	status=0; \
+	signoff run signoff/dvt_tile.toml -j 8 || status=1; \
+	signoff run signoff/dvt_top.toml -j 8 || status=1; \
+	$(MAKE) check-own || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

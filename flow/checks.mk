@@ -13,6 +13,8 @@ CHECK_RUN := $(CHECK_ROOT)/scripts/run_check.sh
 # Results of both levels, and the tile's views and the SRAM models for the top
 CHECK_TILE_RESULTS ?= $(CHECK_ROOT)/build/dvt_tile/results/asap7/dvt_tile/base
 CHECK_TOP_RESULTS ?= $(CHECK_ROOT)/build/dvt_top/results/asap7/dvt_top/base
+# The routed top after its ECO, which is what is signed off
+CHECK_TOP_ECO ?= $(CHECK_ROOT)/build/dvt_top/results/asap7/dvt_top/eco
 CHECK_VIEWS ?= $(CHECK_ROOT)/build/dvt_top/views
 CHECK_SIGNOFF ?= $(CHECK_ROOT)/build/signoff
 CHECK_RAM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
@@ -35,7 +37,11 @@ CHECK_STAGES := 6_final 5_route 4_cts 3_place
 check_latest = $$(for database in $(foreach stage,$(CHECK_STAGES),$(1)/$(stage).odb); do \
 	[ -f $$database ] && break; done; echo $$database)
 check_tile_odb = $(or $(CHECK_TILE_ODB),$(call check_latest,$(CHECK_TILE_RESULTS)))
-check_top_odb = $(or $(CHECK_TOP_ODB),$(call check_latest,$(CHECK_TOP_RESULTS)))
+check_top_odb = $(or $(CHECK_TOP_ODB),$$([ -f $(CHECK_TOP_ECO)/6_final.odb ] && echo $(CHECK_TOP_ECO)/6_final.odb \
+	|| echo $(call check_latest,$(CHECK_TOP_RESULTS))))
+
+# Sign-off names the corners SS and FF that the flow names slow and fast
+check_code = $$(case $$corner in slow) echo SS ;; fast) echo FF ;; *) echo $$corner ;; esac)
 
 # Parasitics of a level at a corner: sign-off's extraction, else the
 # flow's, whichever is newer than the database; else none, and the check
@@ -64,13 +70,13 @@ check-clock:
 	    tile_result=$(CHECK_WORK)/clock/dvt_tile_$$corner.txt; \
 	    [ $$insertion = 1 ] && rm -f $$tile_result; \
 	    CLOCK_ODB=$$tile_odb CLOCK_CORNER=$$corner CLOCK_SDC=$(CHECK_ROOT)/constraints/dvt_tile/$$mode.sdc \
-	      CLOCK_SPEF=$(call check_spef,dvt_tile,$(CHECK_TILE_RESULTS),$$corner,$$tile_odb) \
+	      CLOCK_SPEF=$(call check_spef,dvt_tile,$(CHECK_TILE_RESULTS),$(check_code),$$tile_odb) \
 	      CLOCK_INSERTION=$$insertion CLOCK_RESULT=$$tile_result \
 	      LAYER_RC=$(CHECK_TILE_LAYER_RC) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	      $(CHECK_RUN) $(CHECK_WORK)/clock/dvt_tile_$${corner}_$$mode.log \
 	      openroad -exit -no_init -threads $(CHECK_THREADS) $(CHECK_ROOT)/scripts/check_clock_tree.tcl || status=1; \
 	    CLOCK_ODB=$$top_odb CLOCK_CORNER=$$corner CLOCK_SDC=$(CHECK_ROOT)/constraints/dvt_top/$$mode.sdc \
-	      CLOCK_SPEF=$(call check_spef,dvt_top,$(CHECK_TOP_RESULTS),$$corner,$$top_odb) \
+	      CLOCK_SPEF=$(call check_spef,dvt_top,$(CHECK_TOP_ECO),$(check_code),$$top_odb) \
 	      CLOCK_LIBS="$(CHECK_RAM_LIBS) $(CHECK_VIEWS)/dvt_tile_$$corner.lib" \
 	      CLOCK_INSERTION=$$insertion CLOCK_TILE_RESULT=$$tile_result \
 	      LAYER_RC=$(CHECK_TOP_LAYER_RC) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
@@ -101,13 +107,14 @@ check-vt:
 check-flat-timing:
 	@status=0; \
 	for corner in $(CHECK_CORNERS); do \
+	  code=$(check_code); \
 	  tile_netlist=$(CHECK_TILE_RESULTS)/6_final.v; tile_spef=$(CHECK_TILE_RESULTS)/6_final.spef; \
-	  if [ -f $(CHECK_SIGNOFF)/dvt_tile/parasitics/$$corner.spef ]; then \
-	    tile_netlist=$(CHECK_SIGNOFF)/dvt_tile/layout/final.v; tile_spef=$(CHECK_SIGNOFF)/dvt_tile/parasitics/$$corner.spef; \
+	  if [ -f $(CHECK_SIGNOFF)/dvt_tile/parasitics/$$code.spef ]; then \
+	    tile_netlist=$(CHECK_SIGNOFF)/dvt_tile/layout/final.v; tile_spef=$(CHECK_SIGNOFF)/dvt_tile/parasitics/$$code.spef; \
 	  fi; \
-	  top_netlist=$(CHECK_TOP_RESULTS)/6_final.v; top_spef=$(CHECK_TOP_RESULTS)/6_final.spef; \
-	  if [ -f $(CHECK_SIGNOFF)/dvt_top/parasitics/$$corner.spef ]; then \
-	    top_netlist=$(CHECK_SIGNOFF)/dvt_top/layout/final.v; top_spef=$(CHECK_SIGNOFF)/dvt_top/parasitics/$$corner.spef; \
+	  top_netlist=$(CHECK_TOP_ECO)/6_final.v; top_spef=$(CHECK_TOP_ECO)/6_final.spef; \
+	  if [ -f $(CHECK_SIGNOFF)/dvt_top/parasitics/$$code.spef ]; then \
+	    top_netlist=$(CHECK_SIGNOFF)/dvt_top/layout/final.v; top_spef=$(CHECK_SIGNOFF)/dvt_top/parasitics/$$code.spef; \
 	  fi; \
 	  for mode in $(CHECK_MODES); do \
 	    FLAT_CORNER=$$corner FLAT_SDC=$(CHECK_ROOT)/constraints/dvt_top/$$mode.sdc \

@@ -11,8 +11,8 @@ related_clocks = [["clk", "clk_axi"]]
 
 [files]
 synth = "build/dvt_top/results/asap7/dvt_top/base/1_2_yosys.v"
-odb = "build/dvt_top/results/asap7/dvt_top/base/6_final.odb"
-gds = "build/dvt_top/results/asap7/dvt_top/base/6_final.gds"
+odb = "build/dvt_top/results/asap7/dvt_top/eco/6_final.odb"
+gds = "build/dvt_top/results/asap7/dvt_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"

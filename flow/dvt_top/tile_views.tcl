@@ -1,4 +1,5 @@
-# Views of the hardened tile for the top: a Liberty model for one corner, and the LEF abstract
+# Views of a hardened level: a Liberty model for one corner, and the LEF
+# abstract. The tile's views serve the top; the top's own are its hand-off.
 #
 # Run once for each corner, each in its own session with only that corner
 # loaded: with several corners loaded, every model gets the slow corner's
@@ -13,6 +14,7 @@ if { [llength $corner] != 1 } {
 }
 set database $::env(TILE_DB)
 set view_dir $::env(TILE_VIEW_DIR)
+set cell [expr { [info exists ::env(VIEW_CELL)] ? $::env(VIEW_CELL) : "dvt_tile" }]
 log_cmd read_db $database
 
 # write_timing_model counts an input's driving cell into every arc from
@@ -27,7 +29,7 @@ foreach line [split $sdc_text "\n"] {
     lappend sdc_lines $line
   }
 }
-set view_sdc $view_dir/dvt_tile_views.sdc
+set view_sdc $view_dir/${cell}_views.sdc
 set sdc_out [open $view_sdc w]
 puts $sdc_out [join $sdc_lines "\n"]
 close $sdc_out
@@ -47,8 +49,8 @@ if { $stage >= 4 } {
 }
 set_clock_latency -source 0 [all_clocks]
 
-log_cmd write_timing_model -library_name dvt_tile_$corner -cell_name dvt_tile \
-  $view_dir/dvt_tile_$corner.lib
+log_cmd write_timing_model -library_name ${cell}_$corner -cell_name $cell \
+  $view_dir/${cell}_$corner.lib
 if { $::env(TILE_VIEW_LEF) } {
-  log_cmd write_abstract_lef -bloat_occupied_layers $view_dir/dvt_tile.lef
+  log_cmd write_abstract_lef -bloat_occupied_layers $view_dir/$cell.lef
 }

@@ -1,0 +1,304 @@
+# ECO on the routed top (make top-eco): the misses that only the routed
+# parasitics show, mended on the routed database.
+#
+# Input: the base flow's 6_1_fill.odb and .sdc, and the base flow's own
+# extraction of it (6_final.spef), copied into this variant as 6_0_routed.*.
+# Output: 6_1_fill.odb of this variant, from which the stock final stage
+# writes 6_final.* and the GDS.
+#
+# 1. Tile clock stages. The tree step balances the top's registers to the
+#    tiles' flops on placement estimates, which put the top's clock wires
+#    slower than routed. Routed, the top's registers arrive early against
+#    the tiles' flops. A delay stage in front of a tile's clock pin is
+#    taken out while that lowers the clock skew over all flops, tiles
+#    included, with the tiles' own insertion from their slow view.
+# 2. Slew. A driver whose output slew is within ECO_SLEW_MARGIN percent of
+#    its limit, or over it, is sized up in its family until it is not.
+# 3. The changed cells are legalized with every other cell locked, global
+#    routing reroutes the changed nets, and detailed routing routes every
+#    signal net again on the global routes. Antennas are checked and
+#    repaired, fillers put back and the supplies connected.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_routed.odb 6_0_routed.sdc
+source $::env(TOP_FLOW_DIR)/clock_common.tcl
+source $::env(FASTROUTE_TCL)
+set_propagated_clock [all_clocks]
+log_cmd read_spef $::env(RESULTS_DIR)/6_0_routed.spef
+
+set block [ord::get_db_block]
+set report [open $::env(REPORTS_DIR)/6_0_eco.rpt w]
+proc say { text } {
+  global report
+  puts $report $text
+  utl::info FLW 770 $text
+}
+
+# Timing is brought up to date before any pin is queried: a first query of
+# an arrival on a fresh session stops OpenROAD 26Q2 with a segmentation fault.
+report_worst_slack -max
+report_worst_slack -min
+say [format "before: worst setup slack %.1f ps, worst hold slack %.1f ps (flow SDC, SPEF of the routed top)" \
+  [worst_slack -max] [worst_slack -min]]
+
+proc pin_arrival { name } {
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+
+# 1. Tile clock stages ---------------------------------------------------
+
+set view [open $::env(TILE_SLOW_LIB) r]
+set text [read $view]
+close $view
+foreach side {min max} {
+  set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $side]
+  if { ![regexp $pattern $text -> tile_tree($side)] } {
+    error "no ${side}_clock_tree_path in $::env(TILE_SLOW_LIB)"
+  }
+}
+
+# The top's own flops
+set top_arrivals {}
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins -edge_triggered] {
+  if { ![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] } {
+    lappend top_arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set top_min [tcl::mathfunc::min {*}$top_arrivals]
+set top_max [tcl::mathfunc::max {*}$top_arrivals]
+
+# Each tile: its clock pin's arrival and the delay stages in front of it,
+# nearest first, with each stage's delay
+proc tile_stages { inst } {
+  set stages {}
+  set iterm [$inst findITerm clk]
+  set net [$iterm getNet]
+  while { 1 } {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if { [$candidate isOutputSignal] } {
+        set driver [$candidate getInst]
+      }
+    }
+    if { $driver eq "" || ![string match "clk_[$inst getName]_delay_*" [$driver getName]] } {
+      break
+    }
+    set name [$driver getName]
+    set input [signal_pin $driver input]
+    set output_name [[[signal_pin $driver output] getMTerm] getName]
+    set input_name [[$input getMTerm] getName]
+    set delay [expr { [pin_arrival $name/$output_name] - [pin_arrival $name/$input_name] }]
+    lappend stages [list $driver $delay]
+    set net [$input getNet]
+  }
+  return $stages
+}
+
+set tiles {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "dvt_tile" } {
+    lappend tiles $inst
+  }
+}
+proc skew_with { removed } {
+  global tiles top_min top_max tile_tree
+  set low $top_min
+  set high $top_max
+  foreach inst $tiles {
+    set arrival [pin_arrival [$inst getName]/clk]
+    foreach stage [lrange [tile_stages $inst] 0 [expr { $removed - 1 }]] {
+      set arrival [expr { $arrival - [lindex $stage 1] }]
+    }
+    set low [expr { min($low, $arrival + $tile_tree(min)) }]
+    set high [expr { max($high, $arrival + $tile_tree(max)) }]
+  }
+  return [expr { $high - $low }]
+}
+
+set stage_count [tcl::mathfunc::min {*}[lmap inst $tiles { llength [tile_stages $inst] }]]
+set remove 0
+while { $remove < $stage_count && [skew_with [expr { $remove + 1 }]] < [skew_with $remove] - 1.0 } {
+  incr remove
+}
+say [format "clk: top flops %.1f to %.1f ps, tiles' own insertion %.1f to %.1f ps (slow view); skew %.1f ps with every tile stage, %.1f ps with %d of %d taken out" \
+  $top_min $top_max $tile_tree(min) $tile_tree(max) [skew_with 0] [skew_with $remove] $remove $stage_count]
+
+# Global routing follows every change from here on
+remove_fillers
+global_route -start_incremental
+
+set touched_nets {}
+foreach inst $tiles {
+  foreach stage [lrange [tile_stages $inst] 0 [expr { $remove - 1 }]] {
+    lassign $stage buffer delay
+    set input_net [[signal_pin $buffer input] getNet]
+    set output_net [[signal_pin $buffer output] getNet]
+    set loads {}
+    foreach iterm [$output_net getITerms] {
+      if { [$iterm getInst] ne $buffer } {
+        lappend loads $iterm
+      }
+    }
+    say [format "%s: delay stage %s (%.1f ps) taken out" [$inst getName] [$buffer getName] $delay]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output_net
+    lappend touched_nets $input_net
+  }
+}
+
+# 2. Slew ----------------------------------------------------------------
+
+# Sizes of a family: the name without its drive strength. Drive strengths
+# with a fraction (x1p5, xp33) are not used in this design.
+proc family_of { name } {
+  if { [regexp {^(.+)x([0-9]+)(_ASAP7_75t_[A-Z]+)$} $name -> stem size tail] } {
+    return [list "$stem$tail" $size]
+  }
+  return ""
+}
+set families [dict create]
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set family [family_of [$master getName]]
+    if { $family ne "" } {
+      dict lappend families [lindex $family 0] [list [lindex $family 1] [$master getName]]
+    }
+  }
+}
+proc next_size { name } {
+  global families
+  lassign [family_of $name] family size
+  if { $family eq "" } {
+    return ""
+  }
+  foreach candidate [lsort -integer -index 0 [dict get $families $family]] {
+    if { [lindex $candidate 0] > $size } {
+      return [lindex $candidate 1]
+    }
+  }
+  return ""
+}
+
+proc slew_excess { pin_name } {
+  set pin [get_pins $pin_name]
+  set slew [expr { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
+  return $slew
+}
+
+set slew_limit [sta::max_slew_check_limit]
+set slew_goal [expr { $slew_limit * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0) }]
+set resized {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [$master getType] ne "CORE" } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set before [slew_excess $pin_name]
+    if { $before <= $slew_goal } {
+      continue
+    }
+    set old [[$inst getMaster] getName]
+    while { [slew_excess $pin_name] > $slew_goal } {
+      set bigger [next_size [[$inst getMaster] getName]]
+      if { $bigger eq "" } {
+        break
+      }
+      replace_cell [$inst getName] $bigger
+    }
+    set after [slew_excess $pin_name]
+    say [format "%s: slew %.1f ps against %.1f (goal %.1f); %s -> %s, %.1f ps" \
+      $pin_name $before $slew_limit $slew_goal $old [[$inst getMaster] getName] $after]
+    if { $after > $slew_goal } {
+      utl::warn FLW 771 "$pin_name still has $after ps of slew"
+    }
+    lappend resized $inst
+  }
+}
+
+# 3. Legalize and reroute ----------------------------------------------
+
+if { [llength $touched_nets] == 0 && [llength $resized] == 0 } {
+  say "nothing to change"
+  filler_placement $::env(FILL_CELLS)
+} else {
+  # Only the resized cells may move
+  set locations [dict create]
+  set statuses [dict create]
+  foreach inst [$block getInsts] {
+    dict set locations [$inst getName] [$inst getLocation]
+    dict set statuses [$inst getName] [$inst getPlacementStatus]
+    if { [$inst getPlacementStatus] in {PLACED} && [lsearch -exact $resized $inst] < 0 } {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if { [dict exists $statuses [$inst getName]] } {
+      $inst setPlacementStatus [dict get $statuses [$inst getName]]
+    }
+  }
+  check_placement -verbose
+
+  foreach inst $resized {
+    if { [$inst getLocation] ne [dict get $locations [$inst getName]] } {
+      say "[$inst getName] moved from [dict get $locations [$inst getName]] to [$inst getLocation]"
+    }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND} } {
+        lappend touched_nets [$iterm getNet]
+      }
+    }
+  }
+  set touched_nets [lsort -unique $touched_nets]
+  say "[llength $touched_nets] nets changed: [join [lmap net $touched_nets { $net getName }] {, }]"
+  global_route -end_incremental
+
+  # Every signal wire is taken out and the whole top routed again on the
+  # global routes. Routed over the old wires, the changed nets left 124
+  # violations after two passes, and the router then stopped with DRT-1231
+  # (no access point) on the scan input of a flop that no change touched.
+  set destroyed 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] in {POWER GROUND} || [$net isSpecial] } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  say "$destroyed signal nets lose their wires and are routed again"
+  set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
+  if { [env_var_exists_and_non_empty OR_SEED] } {
+    lappend route_args -or_seed $::env(OR_SEED)
+  }
+  detailed_route {*}$route_args
+  set rounds 0
+  while { [check_antennas] && $rounds < 3 } {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+  }
+  if { [check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log] } {
+    error "antenna violations remain after the ECO"
+  }
+  filler_placement $::env(FILL_CELLS)
+  source $::env(DVT_ROOT)/flow/scripts/connect_supplies.tcl
+  check_placement
+  if { ![design_is_routed] } {
+    error "the ECO left unrouted nets"
+  }
+}
+
+close $report
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
