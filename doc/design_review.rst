@@ -8,10 +8,10 @@ across boundaries and corners, the clock and power plans and the design's own
 hazards). Rows R1 to R16 are the failing cases that this review found, and rows C1
 to C6 those of a second review of the refined design. Each row gives the fix that
 the specification now holds, the testbench run (``test=NAME``), sign-off check or
-flow run that covers it, and its status. The status is that of the tile's sign-off
-(run record "dvt_tile routing 1"), which ran every testbench run on the RTL and
-passed. The top has been placed but not routed, so its own sign-off checks have not
-been run yet. A later change to the architecture gets the same review.
+flow run that covers it, and its status. The status is that of the sign-offs of both
+levels (run records "dvt_tile routing 1" and "dvt_top routing 1"), which ran every
+testbench run on the RTL and on the netlists, and passed. A later change to the
+architecture gets the same review.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +42,8 @@ been run yet. A later change to the architecture gets the same review.
      - After every core reset each bank unit writes zero to its 128 words, and the
        scheduler starts no event before the sweep ends.
      - sign-off ``gatesim`` (from all ones), ``test=reset_core``
-     - ``reset_core`` passing, gatesim of the top not yet run
+     - passing: ``reset_core``, and gatesim of the top, every run on the synthesized
+       and the final netlist from all ones and from three random starts
    * - R3
      - A full event arrives in cycles 0 to 191 and drains until about 513. A one-jet
        event arriving at 504 ends at 507, and a buffer swap there cuts pass 2 of
@@ -108,7 +109,7 @@ been run yet. A later change to the architecture gets the same review.
      - Four columns of two banks (67.2 um), as two facing pairs with the bank-update
        logic between them.
      - sign-off ``macros`` on the top
-     - not yet run (top not routed)
+     - passing: ten SRAMs and eight tiles inside the die, on grid, without overlap
    * - R10
      - Eight banks at 2 mW in a strip of 35 x 134 um give 3.4 W/mm2, twice the
        density at which feeds modelled as points 50 um apart already gave 2.7% drop.
@@ -116,7 +117,7 @@ been run yet. A later change to the architecture gets the same review.
      - The banks are spread (R9), each bump is modelled as its pad footprint on M9,
        and the budget is split into 0.3% for the tile and 1.7% for the top.
      - sign-off ``ir`` at both levels
-     - tile passing (0.17% and 0.16%), top not yet run
+     - passing: tile 0.17% and 0.16%, top 1.53% and 1.50% (180 feed points a rail)
    * - R11
      - Synthesis maps flops to ``DFFHQNx1``. The scan swap adds 0.073 um2 a flop,
        taps about 1% and tree and repair 8 to 24%, so a core sized to 58% at
@@ -126,7 +127,7 @@ been run yet. A later change to the architecture gets the same review.
        (synthesized area + scan swap + taps) x 1.1 / 0.58.
      - ``make check-utilization`` (``scripts/check_utilization.tcl``) on both
        routed levels
-     - tile at 55.8% after routing, top not yet run
+     - passing: tile at 55.8% after routing, channels of 5.24 um in the routed top
    * - R12
      - An anchor countdown needs a subtractor between the west pin and the flop or
        between the flop and the east pin.
@@ -150,14 +151,14 @@ been run yet. A later change to the architecture gets the same review.
      - The spare tag bits carry the event number, and unmapped addresses answer
        SLVERR. ``bresp[0]`` and ``rresp[0]`` stay 0 and are listed with that reason.
      - sign-off ``structure`` at both levels
-     - tile passing, top not yet run
+     - passing at both levels, with ``bresp[0]`` and ``rresp[0]`` listed
    * - R15
      - VDD and VSS of both macros are M4 stripes across the whole macro, which the
        grid does not reach.
      - minor
      - M5 straps over each macro, tied up to the grid.
      - sign-off ``macros`` and ``grid`` on the top
-     - not yet run (top not routed)
+     - passing: supplies of all ten macros connected, grid fed and connected
    * - R16
      - If the top synthesizes large, the sizing rule picks JETS = 8 and a 12-jet event
        cannot be held, so the 504-cycle target cannot be measured as stated.
@@ -201,7 +202,7 @@ been run yet. A later change to the architecture gets the same review.
        minimum reset lengths include those cycles.
      - ``dvt_reset_sync`` has no asynchronous clear (sign-off ``crossings``),
        ``test=reset_both``
-     - ``reset_both`` passing, crossings of the top not yet run
+     - passing: ``reset_both``, and crossings of the top (both resets synchronized)
    * - C5
      - Nothing said whether a crossing outside the 32 bins votes. Clamping into bin 0
        or 31 and giving no vote produce different tags.

@@ -8,30 +8,35 @@ SRAM macros, and it runs at 1.122 GHz. Its ports, registers and behaviour are
 specified in the Mahanadi-DVT interface, and its design in the Mahanadi-DVT
 specification. These notes cover what the chip must provide and what it gets.
 
-The tile is signed off (run record "dvt_tile routing 1"). The top has been placed
-but not yet routed, so its own views below do not exist yet, and every timing and IR
-figure of the top in these notes is a budget, not a measurement.
+Both levels are signed off (run records "dvt_tile routing 1" and "dvt_top routing
+1"). Figures marked as measured come from those runs and from the project's own
+checks on the same databases.
 
 
 Hand-off views
 ==============
 
-The flow writes its results to ``build/LEVEL/results/asap7/LEVEL/base/``, and the
-tile's abstract views for the top to ``build/dvt_top/views/``.
+``make handoff`` collects every view of both levels in ``build/handoff/dvt_tile/``
+and ``build/handoff/dvt_top/``. The tile's come from
+``build/dvt_tile/results/asap7/dvt_tile/base/`` and ``build/dvt_top/views/``, and
+the top's from its database after the ECO stage,
+``build/dvt_top/results/asap7/dvt_top/eco/``.
 
 ========  ==================================  ==================================  ========================
 View      ``dvt_tile``                        ``dvt_top``                         Built by
 ========  ==================================  ==================================  ========================
-GDS       ``6_final.gds``                     ``6_final.gds``, with the tile's    ``make tile-final``,
+GDS       ``dvt_tile.gds``                    ``dvt_top.gds``, with the tile's    ``make tile-final``,
                                               GDS merged in                       ``make top-final``
-netlist   ``6_final.v``                       ``6_final.v``                       the same
-SPEF      ``6_final.spef``                    ``6_final.spef``                    the same
-LEF       ``dvt_tile.lef``                    no target yet                       ``make top-tile-views``
-Liberty   ``dvt_tile_slow.lib``,              no target yet                       ``make top-tile-views``
-          ``dvt_tile_typical.lib``,
-          ``dvt_tile_fast.lib``
-SDC       ``constraints/dvt_tile/func.sdc``,  ``constraints/dvt_top/func.sdc``,   committed
-          ``shift.sdc``                       ``shift.sdc``
+netlist   ``dvt_tile.v``                      ``dvt_top.v``                       the same
+SPEF      ``dvt_tile.spef``                   ``dvt_top.spef``                    the same
+LEF       ``dvt_tile.lef``                    ``dvt_top.lef``                     ``make top-tile-views``,
+                                                                                  ``make handoff``
+Liberty   ``dvt_tile_slow.lib``,              ``dvt_top_slow.lib``,               the same
+          ``dvt_tile_typical.lib``,           ``dvt_top_typical.lib``,
+          ``dvt_tile_fast.lib``               ``dvt_top_fast.lib``
+SDC       ``dvt_tile_func.sdc``,              ``dvt_top_func.sdc``,               committed in
+          ``dvt_tile_shift.sdc`` (sign-off),  ``dvt_top_shift.sdc`` (sign-off),   ``constraints/``; the
+          ``dvt_tile.sdc`` (the flow's)       ``dvt_top.sdc`` (the flow's)        flow's from the flow
 ========  ==================================  ==================================  ========================
 
 ``signoff run signoff/LEVEL.toml`` also writes its own extraction for each corner
@@ -39,8 +44,16 @@ SDC       ``constraints/dvt_tile/func.sdc``,  ``constraints/dvt_top/func.sdc``, 
 netlist that goes with it (``build/signoff/LEVEL/layout/final.v``). These are the
 parasitics that the signed-off timing used.
 
-The tile's Liberty models are written from its routed database with propagated
-clocks, one corner a session, so their arcs include the tile's own clock insertion.
+The Liberty models of both levels are written from the routed databases with
+propagated clocks, one corner a session and without the SDC's driving cells, so their
+arcs include the level's own clock insertion. They keep the SDC's 5% derates, which a
+timing run that reads them applies again. Compared on the routed top, the tile's views
+read the top-to-tile and tile-to-top paths 7 to 72 ps better than flat timing of both
+netlists with sign-off's parasitics (top to tile 0 setup at SS: 187.0 ps by the views,
+114.8 ps flat; tile 7 to top hold at FF: 23.6 against 16.1 ps), so the views are not
+pessimistic. Flat timing is the reference at the boundary: every channel and
+boundary passes there, with at least 114.8 ps of setup at SS and 16.1 ps of hold at
+FF.
 The SDC files take their port delays from the mean clock arrival at the level's port
 registers with ``at_mean_arrival``, which they source from the sign-off
 installation. A chip-level timing run that reads them needs the same procedure, or
@@ -72,7 +85,9 @@ outside the tile on each side, with minimum delays of 10 ps on inputs and -25 ps
 outputs, counted from the tile's mean clock arrival at its port flops. The top's clock
 tree must therefore bring the mean arrivals of adjacent tiles within 23 ps of each
 other. The Mahanadi-DVT specification derives these budgets in its section "Tile
-port budgets". Inside the routed tile the clock insertion is 191 to 217 ps at SS.
+port budgets". Inside the routed tile the clock insertion is 200 to 227 ps at SS,
+measured from the tile's clock pin with its SDC's driving cell. In the routed top the
+eight tile pins are reached within 6 ps of each other (170.5 to 176.4 ps at SS).
 ``make check-flat-timing`` times the two levels together from their netlists and
 parasitics.
 
@@ -80,19 +95,22 @@ parasitics.
 Power and IR drop
 =================
 
-The block's supply pins are its M9 straps, 1.6 um wide, with a VDD and a VSS strap
-every 25 um. M8 and M9
-carry power, and M7 straps join the tiles' M6 pins. The static IR drop limit of 2%
+The block's supply pins are its M9 straps, 2.0 um wide at a pitch of 6.25 um per
+VDD and VSS pair, over M8 straps of 2.0 um at 6.0 um. M8 and M9 carry power alone,
+and M7 straps (0.544 um at 2.7 um) join the tiles' M6 pins. The static IR drop limit of 2%
 per rail is shared between the levels, because their drops add.
 
 =========================  ======================================================
 Item                       Value
 =========================  ======================================================
 limit inside a tile        0.3% per rail (routed tile: 0.17% VDD, 0.16% VSS)
-limit in the top           1.7% per rail (not yet analysed)
+limit in the top           1.7% per rail (routed top: 1.53% VDD, 1.50% VSS, worst
+                           over the bank columns at the east edge)
 SRAM power for the drop    2 mW each, full rate, ten macros
-feed points                bumps every 50 um on each rail, each modelled as its
-                           pad footprint on the M9 straps
+feed points                bumps every 50 um on each rail in three rows, each a
+                           16 um pad modelled as five points along one M9 strap
+                           of its rail (``signoff/dvt_top.bumps.toml``, written
+                           by ``make top-bumps`` from the routed grid)
 =========================  ======================================================
 
 The bump pitch and footprint are an assumption of this design, which the chip's
@@ -119,7 +137,11 @@ divided by two, with its rising edges aligned to those of ``clk`` at the pins. T
 two are timed as synchronous clocks, and transfers between them are single-cycle
 paths, so the chip must deliver them from one source with matched latency. The
 insertion limits let the chip balance the tagger with the track-jet finder and the
-decision logic, and skew over each clock's flops is at most 100 ps. Both clock pins
+decision logic, and skew over each clock's flops is at most 100 ps. Measured on the
+routed top with sign-off's parasitics (``make check-clock``), ``clk`` reaches its
+15,122 flops, the tiles' included, in 338 to 403 ps at SS (skew 65 ps) and 210 to
+249 ps at FF (skew 39 ps), and ``clk_axi`` its 119 flops in 338 to 353 ps at SS
+(skew 15 ps). Both clock pins
 are on the south edge. In shift mode both pins run at 200 MHz with rising edges
 aligned.
 

@@ -797,3 +797,21 @@ The measured figures are those of the testbench runs made with the tile's sign-o
 ``FIGURE event_cycles N`` and the latency run prints ``FIGURE jet_latency_cycles N``.
 A latency run must send its jet after the zero sweep and the map resend have
 finished, or it measures the wait for them.
+
+RTL freeze
+==========
+
+The RTL (``rtl/``, with the SRAM model in ``sim/``) is frozen at commit 34203c1, the
+last commit that changed it. Both levels were taken from that RTL to routed databases
+and GDS, and both gave SIGNOFF PASS on it (run records "dvt_tile routing 1" and
+"dvt_top routing 1"). From the freeze on, an RTL change needs a reason from a report, a
+review finding or a failing test, which its commit message names, and is followed by
+the bench, the mutants and coverage and a new sign-off of every level it touches.
+
+Coverage runs in CI with the mutants (``make mutants``). The twelve bench runs together
+reach all but three points of the RTL's lines and branches, which is above the 90%
+that sign-off's coverage check requires: the scan-mode arm of the reset
+synchronizer's output mux (``dvt_reset_sync``, held low by every functional run), and
+the empty ``default`` items of the tile configuration decoder and of the pair
+scheduler's state machine, which no legal state reaches. No coverage exclusion is
+used.

@@ -80,7 +80,8 @@ $(TOP_TILE_VIEWS) &:
 	done
 
 # Hand-off views of both levels: GDS, LEF, Liberty at each corner (one
-# corner a session), netlist, SPEF and SDC. The tile's LEF and Liberty are
+# corner a session), netlist, SPEF, the flow's final SDC (LEVEL.sdc) and the
+# sign-off SDC of each mode (LEVEL_func.sdc, LEVEL_shift.sdc). The tile's LEF and Liberty are
 # the views the top was built with; the top's are written from its routed
 # database after the ECO and the top's functional SDC.
 HANDOFF_DIR ?= $(TOP_ROOT)/build/handoff
@@ -106,6 +107,10 @@ handoff:
 		cp $(TOP_ECO_RESULTS)/$$file $(HANDOFF_DIR)/dvt_top/dvt_top.$${file#6_final.}; \
 	done
 	cp $(TOP_TILE_VIEWS) $(HANDOFF_DIR)/dvt_tile/
+	for mode in func shift; do \
+		cp $(TOP_ROOT)/constraints/dvt_tile/$$mode.sdc $(HANDOFF_DIR)/dvt_tile/dvt_tile_$$mode.sdc; \
+		cp $(TOP_ROOT)/constraints/dvt_top/$$mode.sdc $(HANDOFF_DIR)/dvt_top/dvt_top_$$mode.sdc; \
+	done
 	$(call top_view,slow,1)
 	$(call top_view,typical,0)
 	$(call top_view,fast,0)

@@ -50,7 +50,7 @@ area of the level's own logic.
      - dvt_tile_route_1.rst
    * - place 2
      - dvt_top
-     - detailed placement (tree and routing running)
+     - detailed placement
      - +25.5
      - 0
      - not timed
@@ -58,3 +58,13 @@ area of the level's own logic.
      - not run
      - 13,689 cells (synthesis)
      - dvt_top_place_2.rst
+   * - route 1
+     - dvt_top
+     - final GDS after the ECO stage, SIGNOFF PASS
+     - +19.0
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0 (beyond stock-block rules)
+     - 2,604.3 (routed cells of the top's own)
+     - dvt_top_route_1.rst
