@@ -68,3 +68,13 @@ area of the level's own logic.
      - 0 (beyond stock-block rules)
      - 2,604.3 (routed cells of the top's own)
      - dvt_top_route_1.rst
+   * - make signoff 1
+     - both
+     - clean checkout to GDS, hand-off, both sign-offs, own checks
+     - +50.7 / +19.0
+     - 0
+     - +11.0 / +7.8 (FF)
+     - 0
+     - 0 (beyond stock-block rules)
+     - as route 1 of each level
+     - make_signoff_1.rst

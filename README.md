@@ -10,7 +10,8 @@ under a top (`dvt_top`) with two event buffers and eight histogram banks.
 ![dvt_top, routed](runs/dvt_top.png)
 
 Both levels give **SIGNOFF PASS** from the machine's `signoff` command (version 1.6d),
-and the project's own checks pass (`make check-own`). The figures below come from the
+also when rebuilt by `make signoff` from a clean checkout, and the project's own checks
+pass (`make check-own`). The figures below come from the
 runs named in the table; "Status" gives their commits. The release bars
 (`signoff run --release`) have not been run.
 
@@ -57,7 +58,12 @@ The RTL is frozen at commit 34203c1 (the specification's section "RTL freeze"). 
   in both modes, and every own check passes.
 - `make handoff` writes the hand-off views of both levels (GDS, LEF, Liberty per corner,
   netlist, SPEF, SDC) to build/handoff/.
-- CI (`make ci`, about 21 minutes) passes from a clean clone.
+- `make signoff` from a clean checkout rebuilt both levels to the same databases in 170
+  minutes; the tile gave SIGNOFF PASS, the top failed only its record item (the checkout
+  predated the commit that recorded its figures), and the top's sign-off run again on
+  commit 7e2a39a gave SIGNOFF PASS with every figure equal to the record; the own checks
+  passed (run record "make signoff 1").
+- CI (`make ci`, about 22 minutes) passes from a clean clone.
 
 Open and weaknesses:
 
