@@ -49,3 +49,8 @@ SLVT 18.8% and 4.9%, and flat timing at both corners in both modes.
 ``make`` exits with an error because the top's sign-off failed the record item; the
 own checks still ran, as the target runs each of its last three steps whatever the
 others give.
+
+After this run, in the work tree on the same databases, ``signoff run --release``
+gave SIGNOFF PASS for both levels (dvt_tile: 27 passed; dvt_top: 30 passed), and
+``signoff run signoff/dvt_top.toml --only drc --seed 2`` passed on another 154 of the
+top's 767 windows.

@@ -12,8 +12,8 @@ under a top (`dvt_top`) with two event buffers and eight histogram banks.
 Both levels give **SIGNOFF PASS** from the machine's `signoff` command (version 1.6d),
 also when rebuilt by `make signoff` from a clean checkout, and the project's own checks
 pass (`make check-own`). The figures below come from the
-runs named in the table; "Status" gives their commits. The release bars
-(`signoff run --release`) have not been run.
+runs named in the table; "Status" gives their commits. With the release bars
+(`signoff run --release`) both levels pass as well.
 
 ## Targets and measured results
 
@@ -80,8 +80,9 @@ Open and weaknesses:
   not pessimistic). Flat timing passes at every boundary and is the reference there.
 - Timing through the SRAMs rests on their typical-only Liberty, derated 10%, and is an
   estimate; so is their power (2 mW each for the IR drop).
-- Sign-off's DRC deck runs on a sample of windows (154 of the top's 767), and the kit has
-  no antenna rules; the router's own antenna check found no violation.
+- Sign-off's DRC deck runs on a sample of windows (154 of the top's 767; a second draw,
+  `--seed 2`, passes too), and the kit has no antenna rules; the router's own antenna
+  check found no violation.
 - The top's tree step balances on placement estimates, which came out about 40 ps
   slower than routed; the ECO stage corrects that on the routed database.
 
