@@ -1,23 +1,4 @@
-# ECO on the routed top (make top-eco): the misses that only the routed
-# parasitics show, mended on the routed database.
-#
-# Input: the base flow's 6_1_fill.odb and .sdc, and the base flow's own
-# extraction of it (6_final.spef), copied into this variant as 6_0_routed.*.
-# Output: 6_1_fill.odb of this variant, from which the stock final stage
-# writes 6_final.* and the GDS.
-#
-# 1. Tile clock stages. The tree step balances the top's registers to the
-#    tiles' flops on placement estimates, which put the top's clock wires
-#    slower than routed. Routed, the top's registers arrive early against
-#    the tiles' flops. A delay stage in front of a tile's clock pin is
-#    taken out while that lowers the clock skew over all flops, tiles
-#    included, with the tiles' own insertion from their slow view.
-# 2. Slew. A driver whose output slew is within ECO_SLEW_MARGIN percent of
-#    its limit, or over it, is sized up in its family until it is not.
-# 3. The changed cells are legalized with every other cell locked, global
-#    routing reroutes the changed nets, and detailed routing routes every
-#    signal net again on the global routes. Antennas are checked and
-#    repaired, fillers put back and the supplies connected.
+# ECO on the routed top, read with the flow's own extraction (make top-final)
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_routed.odb 6_0_routed.sdc
@@ -45,7 +26,12 @@ proc pin_arrival { name } {
   return [get_property [get_pins $name] arrival_max_rise]
 }
 
-# 1. Tile clock stages ---------------------------------------------------
+# Tile clock stages
+# The tree step balances the top's registers to the tiles' flops on
+# placement estimates, which came out slower than the routed clock wires, so
+# the routed registers arrive early against the tiles. A delay stage in
+# front of a tile's clock pin is taken out while that lowers the skew over
+# all flops, with the tiles' own insertion from their slow view.
 
 set view [open $::env(TILE_SLOW_LIB) r]
 set text [read $view]
@@ -150,7 +136,9 @@ foreach inst $tiles {
   }
 }
 
-# 2. Slew ----------------------------------------------------------------
+# Slew
+# A driver within ECO_SLEW_MARGIN percent of its limit is sized up in its
+# family until it is not.
 
 # Sizes of a family: the name without its drive strength. Drive strengths
 # with a fraction (x1p5, xp33) are not used in this design.
@@ -224,7 +212,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# 3. Legalize and reroute ----------------------------------------------
+# Legalize and reroute
 
 if { [llength $touched_nets] == 0 && [llength $resized] == 0 } {
   say "nothing to change"

@@ -9,7 +9,7 @@ under a top (`dvt_top`) with two event buffers and eight histogram banks.
 
 ![dvt_top, routed](runs/dvt_top.png)
 
-Both levels give **SIGNOFF PASS** from the machine's `signoff` command (version 1.6d),
+Both levels give **SIGNOFF PASS** from the installed `signoff` command (version 1.6d),
 also when rebuilt by `make signoff` from a clean checkout, and the project's own checks
 pass (`make check-own`). The figures below come from the
 runs named in the table; "Status" gives their commits. With the release bars
