@@ -22,3 +22,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline: the routed tile at the specification's 58% utilization, about 1:2
+# (2,607 um2 of routed cells over 58% is a 4,494 um2 core; with the ring of
+# the outer rails about 4,810 um2 of die)
+[[goal]]
+figure = "die_area_um2"
+max = 4850

@@ -70,3 +70,10 @@ max = 504
 [[goal]]
 figure = "bench_jet_latency_cycles"
 max = 96
+
+# outline: eight tiles at their 58% outline in one row with 5 um channels, the
+# event buffers west, the banks east and the strip for the clock and AXI4-Lite
+# south, as the floorplan plans them
+[[goal]]
+figure = "die_area_um2"
+max = 74500

@@ -67,6 +67,14 @@ module dvt_distance (
   logic [NUMERATOR_WIDTH-1:0] numerator_sum;
   logic [NUMERATOR_WIDTH-1:0] numerator_carry;
 
+  // The rows of u_numerator_rows go into numerator_rows[0:13] one by one, since Icarus
+  // reads no array slice on a port.
+  logic [NUMERATOR_WIDTH-1:0] numerator_rows_out [14];
+
+  for (genvar i = 0; i < 14; i++) begin : g_numerator_rows
+    assign numerator_rows[i] = numerator_rows_out[i];
+  end
+
   dvt_booth_rows #(
     .A_WIDTH(29),
     .A_SIGNED(1'b0),
@@ -77,7 +85,7 @@ module dvt_distance (
     .one(digit_one_3),
     .two(digit_two_3),
     .negative(digit_negative_3),
-    .rows(numerator_rows[0:13]),
+    .rows(numerator_rows_out),
     .negation_row(numerator_rows[14])
   );
 

@@ -47,21 +47,37 @@ module dvt_pair_products (
   logic [COSINE_WIDTH-1:0] cosine_sum;
   logic [COSINE_WIDTH-1:0] cosine_carry;
 
+  // The rows of u_cos_rows go into cosine_rows[0:6] one by one, since Icarus
+  // reads no array slice on a port.
+  logic [COSINE_WIDTH-1:0] cos_rows_out [7];
+
+  for (genvar i = 0; i < 7; i++) begin : g_cos_rows
+    assign cosine_rows[i] = cos_rows_out[i];
+  end
+
   dvt_booth_rows #(.WIDTH(COSINE_WIDTH)) u_cos_rows (
     .a(track_cos),
     .one(anchor_cos_digits[6:0]),
     .two(anchor_cos_digits[13:7]),
     .negative(anchor_cos_digits[20:14]),
-    .rows(cosine_rows[0:6]),
+    .rows(cos_rows_out),
     .negation_row(cosine_rows[14])
   );
+
+  // The rows of u_sin_rows go into cosine_rows[7:13] one by one, since Icarus
+  // reads no array slice on a port.
+  logic [COSINE_WIDTH-1:0] sin_rows_out [7];
+
+  for (genvar i = 0; i < 7; i++) begin : g_sin_rows
+    assign cosine_rows[7 + i] = sin_rows_out[i];
+  end
 
   dvt_booth_rows #(.WIDTH(COSINE_WIDTH)) u_sin_rows (
     .a(track_sin),
     .one(anchor_sin_digits[6:0]),
     .two(anchor_sin_digits[13:7]),
     .negative(anchor_sin_digits[20:14]),
-    .rows(cosine_rows[7:13]),
+    .rows(sin_rows_out),
     .negation_row(cosine_rows[15])
   );
 
@@ -79,21 +95,37 @@ module dvt_pair_products (
   logic [SINE_WIDTH-1:0] sine_sum;
   logic [SINE_WIDTH-1:0] sine_carry;
 
+  // The rows of u_sin_cos_rows go into sine_rows[0:6] one by one, since Icarus
+  // reads no array slice on a port.
+  logic [SINE_WIDTH-1:0] sin_cos_rows_out [7];
+
+  for (genvar i = 0; i < 7; i++) begin : g_sin_cos_rows
+    assign sine_rows[i] = sin_cos_rows_out[i];
+  end
+
   dvt_booth_rows #(.WIDTH(SINE_WIDTH)) u_sin_cos_rows (
     .a(track_cos),
     .one(anchor_sin_digits[6:0]),
     .two(anchor_sin_digits[13:7]),
     .negative(anchor_sin_digits[20:14]),
-    .rows(sine_rows[0:6]),
+    .rows(sin_cos_rows_out),
     .negation_row(sine_rows[14])
   );
+
+  // The rows of u_cos_sin_rows go into sine_rows[7:13] one by one, since Icarus
+  // reads no array slice on a port.
+  logic [SINE_WIDTH-1:0] cos_sin_rows_out [7];
+
+  for (genvar i = 0; i < 7; i++) begin : g_cos_sin_rows
+    assign sine_rows[7 + i] = cos_sin_rows_out[i];
+  end
 
   dvt_booth_rows #(.NEGATE(1'b1), .WIDTH(SINE_WIDTH)) u_cos_sin_rows (
     .a(track_sin),
     .one(anchor_cos_digits[6:0]),
     .two(anchor_cos_digits[13:7]),
     .negative(anchor_cos_digits[20:14]),
-    .rows(sine_rows[7:13]),
+    .rows(cos_sin_rows_out),
     .negation_row(sine_rows[15])
   );
 
@@ -110,12 +142,20 @@ module dvt_pair_products (
   logic [IP_PRODUCT_WIDTH-1:0] ip_product_sum;
   logic [IP_PRODUCT_WIDTH-1:0] ip_product_carry;
 
+  // The rows of u_ip_rows go into ip_product_rows[0:6] one by one, since Icarus
+  // reads no array slice on a port.
+  logic [IP_PRODUCT_WIDTH-1:0] ip_rows_out [7];
+
+  for (genvar i = 0; i < 7; i++) begin : g_ip_rows
+    assign ip_product_rows[i] = ip_rows_out[i];
+  end
+
   dvt_booth_rows #(.WIDTH(IP_PRODUCT_WIDTH)) u_ip_rows (
     .a(track_ip),
     .one(anchor_ip_digits[6:0]),
     .two(anchor_ip_digits[13:7]),
     .negative(anchor_ip_digits[20:14]),
-    .rows(ip_product_rows[0:6]),
+    .rows(ip_rows_out),
     .negation_row(ip_product_rows[7])
   );
 
@@ -243,14 +283,30 @@ module dvt_pair_products (
   logic [28:0] chord_sum;
   logic [28:0] chord_carry;
 
+  // The rows of u_cos_square_rows go into chord_rows[0:SQUARE_ROWS-1] one by one,
+  // since Icarus reads no array slice on a port.
+  logic [28:0] cos_square_rows_out [SQUARE_ROWS];
+
+  for (genvar i = 0; i < SQUARE_ROWS; i++) begin : g_cos_square_rows
+    assign chord_rows[i] = cos_square_rows_out[i];
+  end
+
   dvt_square_rows #(.N(14), .WIDTH(29)) u_cos_square_rows (
     .value(cos_difference_1),
-    .rows(chord_rows[0:SQUARE_ROWS-1])
+    .rows(cos_square_rows_out)
   );
+
+  // The rows of u_sin_square_rows go into chord_rows[SQUARE_ROWS:2*SQUARE_ROWS-1] one
+  // by one, since Icarus reads no array slice on a port.
+  logic [28:0] sin_square_rows_out [SQUARE_ROWS];
+
+  for (genvar i = 0; i < SQUARE_ROWS; i++) begin : g_sin_square_rows
+    assign chord_rows[SQUARE_ROWS + i] = sin_square_rows_out[i];
+  end
 
   dvt_square_rows #(.N(14), .WIDTH(29)) u_sin_square_rows (
     .value(sin_difference_1),
-    .rows(chord_rows[SQUARE_ROWS:2*SQUARE_ROWS-1])
+    .rows(sin_square_rows_out)
   );
 
   dvt_csa_tree #(.ROWS(2 * SQUARE_ROWS), .WIDTH(29)) u_chord_tree (

@@ -25,6 +25,14 @@ module dvt_reciprocal (
   logic [ERROR_WIDTH-1:0] error_sum;
   logic [ERROR_WIDTH-1:0] error_carry;
 
+  // The rows of u_error_rows go into error_rows[0:9] one by one, since Icarus
+  // reads no array slice on a port.
+  logic [ERROR_WIDTH-1:0] error_rows_out [10];
+
+  for (genvar i = 0; i < 10; i++) begin : g_error_rows
+    assign error_rows[i] = error_rows_out[i];
+  end
+
   dvt_product_rows #(
     .A_WIDTH(16),
     .B_WIDTH(10),
@@ -35,7 +43,7 @@ module dvt_reciprocal (
   ) u_error_rows (
     .a(square_mantissa),
     .b(seed),
-    .rows(error_rows[0:9])
+    .rows(error_rows_out)
   );
 
   assign error_rows[10] = ERROR_OFFSET[ERROR_WIDTH-1:0];

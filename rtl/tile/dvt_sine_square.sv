@@ -21,17 +21,17 @@ module dvt_sine_square (
 
   localparam int SQUARE_ROWS = 16 - 16 / 3;
 
-  typedef logic [9:0] seed_table_t [128];
-
-  function automatic seed_table_t seed_table();
-    seed_table_t table_values;
+  // The seed table, packed: entry i is SEED_TABLE[10*i +: 10]. A packed constant
+  // (not a function returning an unpacked array) so that Icarus reads it too.
+  function automatic logic [1279:0] seed_table();
+    logic [1279:0] table_values;
     for (int i = 0; i < 128; i++) begin
-      table_values[i] = dvt_pkg::reciprocal_seed(i);
+      table_values[10*i +: 10] = dvt_pkg::reciprocal_seed(i);
     end
     return table_values;
   endfunction
 
-  localparam seed_table_t SEED_TABLE = seed_table();
+  localparam logic [1279:0] SEED_TABLE = seed_table();
 
   // Stage 3: |S|, normalization and sine cut
   logic [26:0] sine_magnitude;
@@ -108,7 +108,7 @@ module dvt_sine_square (
   always_ff @(posedge stage_6_clk) begin
     square_mantissa <= renormalized;
     square_exponent <= {sine_exponent_5, square_5[31]};
-    seed <= SEED_TABLE[renormalized[14:8]];
+    seed <= SEED_TABLE[10*renormalized[14:8] +: 10];
   end
 
 endmodule
