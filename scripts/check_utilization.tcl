@@ -10,6 +10,7 @@ set core [$block getCoreArea]
 
 array set target {
   utilization_pct 58.0
+  utilization_tolerance_pct 1.0
   aspect 2.0
   aspect_tolerance 0.1
   channel_um 10.0
@@ -36,9 +37,10 @@ switch [$block getName] {
     # tree and repair buffers
     set routed [is_routed $block]
     report_item routed $routed [expr { $routed ? "detailed routing present" : "no detailed routing in this database" }]
-    report_item utilization [expr { $utilization <= $target(utilization_pct) }] \
-      [format "%.1f%% (%.1f of %.1f um2 of core), at most %.0f%%" \
-        $utilization $cell_area $core_area $target(utilization_pct)]
+    report_item utilization \
+      [expr { abs($utilization - $target(utilization_pct)) <= $target(utilization_tolerance_pct) }] \
+      [format "%.1f%% (%.1f of %.1f um2 of core), target %.0f%%, within %.0f point either side" \
+        $utilization $cell_area $core_area $target(utilization_pct) $target(utilization_tolerance_pct)]
     set width [microns [$die dx]]
     set height [microns [$die dy]]
     set aspect [expr { $height / $width }]

@@ -20,6 +20,14 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
+# Their setup and hold checks get a margin as well (the specification's
+# "SRAM timing margin"): setup x1.5, as the kit's scan flop grows from TT
+# to SS, and hold x1.2 for the model's own uncertainty
+set_timing_derate -late 1.50 -cell_check [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 1.20 -cell_check [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.50 -cell_check [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 1.20 -cell_check [get_lib_cells */fakeregfile_128x64]
+
 # Test controls
 # The tester holds scan_en and scan_mode low in functional operation.
 set_case_analysis 0 [get_ports scan_en]

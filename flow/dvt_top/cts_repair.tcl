@@ -82,7 +82,23 @@ proc root_arrival { root_net kind } {
 
 # Delay stages in front of the pins until measure reaches goal: one stage
 # to learn its delay, then the rest, then one more if that lands nearer.
-# Returns the stages added and the delay of one.
+# The first stage is taken out again if it overshoots by more than the gap
+# it closes. Returns the stages added and the delay of one.
+proc remove_delay_stage { iterm prefix } {
+  global block
+  set stage 0
+  while { [$block findInst ${prefix}_delay_[expr { $stage + 1 }]] ne "NULL" } {
+    incr stage
+  }
+  set buffer [$block findInst ${prefix}_delay_$stage]
+  set upstream [[signal_pin $buffer input] getNet]
+  set net [[signal_pin $buffer output] getNet]
+  $iterm disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  $iterm connect $upstream
+}
+
 proc balance { iterms prefixes direction goal measure } {
   set before [{*}$measure]
   if { $goal - $before <= 0 } {
@@ -94,6 +110,12 @@ proc balance { iterms prefixes direction goal measure } {
   set stages 1
   set now [{*}$measure]
   set step [expr { max($now - $before, 1.0) }]
+  if { $now - $goal > $goal - $before } {
+    foreach iterm $iterms prefix $prefixes {
+      remove_delay_stage $iterm $prefix
+    }
+    return [list 0 $step]
+  }
   set more [expr { round(($goal - $now) / $step) }]
   for { set i 0 } { $i < $more } { incr i } {
     foreach iterm $iterms prefix $prefixes {
