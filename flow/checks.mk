@@ -49,7 +49,7 @@ check_code = $$(case $$corner in slow) echo SS ;; fast) echo FF ;; *) echo $$cor
 check_spef = $$(for spef in $(CHECK_SIGNOFF)/$(1)/parasitics/$(3).spef $(2)/6_final.spef; do \
 	[ -f $$spef ] && [ $$spef -nt $(4) ] && { echo $$spef; break; }; done)
 
-CHECK_TARGETS := check-four-state check-scan check-clock check-utilization check-vt check-flat-timing
+CHECK_TARGETS := check-four-state check-scan check-clock check-utilization check-vt check-flat-timing check-view-timing
 
 .PHONY: check-own $(CHECK_TARGETS)
 
@@ -122,6 +122,37 @@ check-flat-timing:
 	      FLAT_TILE_SPEF=$$tile_spef FLAT_TOP_SPEF=$$top_spef FLAT_LIBS="$(CHECK_RAM_LIBS)" \
 	      $(CHECK_RUN) $(CHECK_WORK)/flat_timing/$${corner}_$$mode.log \
 	      sta -no_init -exit $(CHECK_ROOT)/scripts/flat_timing.tcl || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+# The tile's views against flat timing at every boundary of the top. The
+# flat session writes each tile pin's slack, and the session through the
+# views compares its own with them. Netlists and parasitics as for
+# check-flat-timing.
+check-view-timing:
+	@status=0; \
+	for corner in $(CHECK_CORNERS); do \
+	  code=$(check_code); \
+	  tile_netlist=$(CHECK_TILE_RESULTS)/6_final.v; tile_spef=$(CHECK_TILE_RESULTS)/6_final.spef; \
+	  if [ -f $(CHECK_SIGNOFF)/dvt_tile/parasitics/$$code.spef ]; then \
+	    tile_netlist=$(CHECK_SIGNOFF)/dvt_tile/layout/final.v; tile_spef=$(CHECK_SIGNOFF)/dvt_tile/parasitics/$$code.spef; \
+	  fi; \
+	  top_netlist=$(CHECK_TOP_ECO)/6_final.v; top_spef=$(CHECK_TOP_ECO)/6_final.spef; \
+	  if [ -f $(CHECK_SIGNOFF)/dvt_top/parasitics/$$code.spef ]; then \
+	    top_netlist=$(CHECK_SIGNOFF)/dvt_top/layout/final.v; top_spef=$(CHECK_SIGNOFF)/dvt_top/parasitics/$$code.spef; \
+	  fi; \
+	  for mode in $(CHECK_MODES); do \
+	    result=$(CHECK_WORK)/view_timing/$${corner}_$${mode}_flat.tsv; \
+	    rm -f $$result; \
+	    for side in flat views; do \
+	      VIEW_SIDE=$$side VIEW_CORNER=$$corner VIEW_SDC=$(CHECK_ROOT)/constraints/dvt_top/$$mode.sdc \
+	        VIEW_FLAT_RESULT=$$result VIEW_TILE_LIB=$(CHECK_VIEWS)/dvt_tile_$$corner.lib \
+	        VIEW_TILE_NETLIST=$$tile_netlist VIEW_TOP_NETLIST=$$top_netlist \
+	        VIEW_TILE_SPEF=$$tile_spef VIEW_TOP_SPEF=$$top_spef VIEW_LIBS="$(CHECK_RAM_LIBS)" \
+	        $(CHECK_RUN) $(CHECK_WORK)/view_timing/$${corner}_$${mode}_$$side.log \
+	        sta -no_init -exit $(CHECK_ROOT)/scripts/check_view_timing.tcl || status=1; \
+	    done; \
 	  done; \
 	done; \
 	exit $$status
