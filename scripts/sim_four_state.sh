@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Four-state simulation of dvt_top in Icarus: no control output may be unknown after reset
+# Four-state simulation of dvt_top and its tiles in Icarus, RTL and netlists: no control output may be unknown after reset
 #
 # usage: sim_four_state.sh WORK TOP_NETLIST TILE_NETLIST
 set -uo pipefail
@@ -40,13 +40,23 @@ grep -q 'mem\[addr_in\] <= wd_in;' "$work/fakeram_256x64.v" \
 models=("$work/cells.v" "$work/fakeram_256x64.v" "$regfile")
 
 # Compile and run one configuration; prints its verdict line
+# A "sorry" from Icarus outside the cell models means that it left out or
+# changed part of the design, so that run would not show the design's
+# behaviour. Inside the cell models they concern specify blocks only.
 run() {
   local name=$1
   shift
-  if ! iverilog -g2012 -o "$work/$name.vvp" -s sim_four_state_tb "$bench" "${models[@]}" "$@" \
-      > "$work/$name.compile.log" 2>&1; then
-    return 2
+  local compiled=1
+  iverilog -g2012 -o "$work/$name.vvp" -s sim_four_state_tb "$bench" "${models[@]}" "$@" \
+    > "$work/$name.compile.log" 2>&1 || compiled=0
+  if grep -v "^$work/cells.v:" "$work/$name.compile.log" | grep -q 'sorry:'; then
+    compiled=0
   fi
+  if [[ $compiled -eq 0 ]]; then
+    grep -v "^$work/cells.v:" "$work/$name.compile.log" | grep -m5 -E 'error|sorry|Unknown module' | sed 's/^/    /'
+    fail "Icarus cannot compile the $name (see $work/$name.compile.log)"
+  fi
+
   vvp -n "$work/$name.vvp" > "$work/$name.log" 2>&1
   grep -E '^(unknown|error):' "$work/$name.log" | head -20 | sed "s/^/  $name: /"
   local verdict
@@ -59,29 +69,15 @@ run() {
   [[ $verdict == "FOUR_STATE PASS"* ]]
 }
 
-echo "sim_four_state: $top_netlist with $tile_netlist"
+echo "sim_four_state: RTL of $root/rtl, netlists $top_netlist with $tile_netlist"
 failures=0
 
-# RTL first, where Icarus can read it
+# RTL and netlists of both levels
+# The netlists run too, because Icarus reads an unknown condition in the
+# RTL as false, which can hide an unknown that the gates pass on.
 rtl=("$root/rtl/dvt_pkg.sv" "$root"/rtl/lib/*.sv "$root"/rtl/tile/*.sv "$root"/rtl/top/*.sv)
-run rtl "${rtl[@]}"
-status=$?
-if [[ $status -eq 2 ]]; then
-  echo "  rtl: not simulated, Icarus cannot compile it:"
-  grep -m1 -A2 ': error:' "$work/rtl.compile.log" | sed 's/^/    /'
-elif [[ $status -ne 0 ]]; then
-  failures=$((failures + 1))
-fi
-
-# Netlists of both levels
-run netlist "$top_netlist" "$tile_netlist"
-status=$?
-if [[ $status -eq 2 ]]; then
-  grep -m5 -E 'error|Unknown module' "$work/netlist.compile.log" | sed 's/^/    /'
-  fail "the netlists do not compile (see $work/netlist.compile.log)"
-elif [[ $status -ne 0 ]]; then
-  failures=$((failures + 1))
-fi
+run rtl "${rtl[@]}" || failures=$((failures + 1))
+run netlist "$top_netlist" "$tile_netlist" || failures=$((failures + 1))
 
 if [[ $failures -gt 0 ]]; then
   echo "sim_four_state: FAIL"

@@ -95,3 +95,56 @@ scheme = "reset"
 from = ["rst_n", "s_axi_aresetn"]
 modes = ["func"]
 reason = "asynchronous reset pins, each synchronized in its own domain by dvt_reset_sync"
+
+# Faults of the project's own checks (make check-own). Each check reads both
+# levels, so every one stands here, with the large built files that it reads.
+[[fault]]
+patch = "tests/faults/four_state_clear_without_reset.patch"
+command = "make check-four-state"
+says = "unknown: tag_valid"
+needs = ["build/dvt_top/results/asap7/dvt_top/base/1_2_yosys.v", "build/dvt_tile/results/asap7/dvt_tile/base/1_2_yosys.v"]
+
+[[fault]]
+name = "scan_enable_open"
+build = "openroad -exit -no_init -threads 1 tests/faults/scan_enable_open.tcl"
+command = "make check-scan"
+says = "the pattern never reaches scan_out"
+needs = ["build/dvt_tile/results/asap7/dvt_tile/base/6_final.odb", "build/dvt_top/results/asap7/dvt_top/eco/6_final.odb"]
+
+[[fault]]
+name = "clock_leaf_weakened"
+build = "openroad -exit -no_init -threads 1 tests/faults/clock_leaf_weakened.tcl"
+command = "make check-clock"
+says = "FAIL  clk skew"
+needs = ["build/dvt_tile/results/asap7/dvt_tile/base/6_final.odb", "build/dvt_tile/results/asap7/dvt_tile/base/6_final.spef",
+         "build/dvt_top/results/asap7/dvt_top/eco/6_final.odb", "build/dvt_top/results/asap7/dvt_top/eco/6_final.spef",
+         "build/dvt_top/views/dvt_tile_slow.lib", "build/dvt_top/views/dvt_tile_fast.lib"]
+
+[[fault]]
+name = "tile_overfilled"
+build = "openroad -exit -no_init -threads 1 tests/faults/tile_overfilled.tcl"
+command = "make check-utilization"
+says = "FAIL  utilization"
+needs = ["build/dvt_tile/results/asap7/dvt_tile/base/6_final.odb", "build/dvt_top/results/asap7/dvt_top/eco/6_final.odb"]
+
+[[fault]]
+name = "channel_widened"
+build = "openroad -exit -no_init -threads 1 tests/faults/channel_widened.tcl"
+command = "make check-utilization"
+says = "FAIL  u_tile_3 to u_tile_4 channel"
+needs = ["build/dvt_tile/results/asap7/dvt_tile/base/6_final.odb", "build/dvt_top/results/asap7/dvt_top/eco/6_final.odb"]
+
+[[fault]]
+name = "tile_slvt_swap"
+build = "openroad -exit -no_init -threads 1 tests/faults/tile_slvt_swap.tcl"
+command = "make check-vt"
+says = "FAIL  slvt"
+needs = ["build/dvt_tile/results/asap7/dvt_tile/base/6_final.odb", "build/dvt_top/results/asap7/dvt_top/eco/6_final.odb"]
+
+[[fault]]
+name = "channel_detour"
+build = "tclsh tests/faults/channel_detour.tcl"
+command = "make check-flat-timing"
+says = "FAIL  u_tile_3 to u_tile_4 setup"
+needs = ["build/dvt_tile/results/asap7/dvt_tile/base/6_final.v", "build/dvt_tile/results/asap7/dvt_tile/base/6_final.spef",
+         "build/dvt_top/results/asap7/dvt_top/eco/6_final.v", "build/dvt_top/results/asap7/dvt_top/eco/6_final.spef"]
