@@ -22,42 +22,55 @@ and ``build/handoff/dvt_top/``. The tile's come from
 the top's from its database after the ECO stage,
 ``build/dvt_top/results/asap7/dvt_top/eco/``.
 
-========  ==================================  ==================================  ========================
-View      ``dvt_tile``                        ``dvt_top``                         Built by
-========  ==================================  ==================================  ========================
-GDS       ``dvt_tile.gds``                    ``dvt_top.gds``, with the tile's    ``make tile-final``,
-                                              GDS merged in                       ``make top-final``
-netlist   ``dvt_tile.v``                      ``dvt_top.v``                       the same
-SPEF      ``dvt_tile.spef``                   ``dvt_top.spef``                    the same
-LEF       ``dvt_tile.lef``                    ``dvt_top.lef``                     ``make top-tile-views``,
-                                                                                  ``make handoff``
-Liberty   ``dvt_tile_slow.lib``,              ``dvt_top_slow.lib``,               the same
-          ``dvt_tile_typical.lib``,           ``dvt_top_typical.lib``,
-          ``dvt_tile_fast.lib``               ``dvt_top_fast.lib``
-SDC       ``dvt_tile_func.sdc``,              ``dvt_top_func.sdc``,               committed in
-          ``dvt_tile_shift.sdc`` (sign-off),  ``dvt_top_shift.sdc`` (sign-off),   ``constraints/``; the
-          ``dvt_tile.sdc`` (the flow's)       ``dvt_top.sdc`` (the flow's)        flow's from the flow
-========  ==================================  ==================================  ========================
+=========  ==================================  ==================================  ========================
+View       ``dvt_tile``                        ``dvt_top``                         Built by
+=========  ==================================  ==================================  ========================
+GDS        ``dvt_tile.gds``                    ``dvt_top.gds``, with the tile's    ``make tile-final``,
+                                               GDS merged in                       ``make top-final``
+netlist    ``dvt_tile.v``                      ``dvt_top.v``                       the same
+SPEF       ``dvt_tile.spef``                   ``dvt_top.spef``                    the same
+LEF        ``dvt_tile.lef``                    ``dvt_top.lef``                     ``make top-tile-views``,
+                                                                                   ``make handoff``
+Liberty    ``dvt_tile_slow.lib``,              ``dvt_top_slow.lib``,               the same
+           ``dvt_tile_typical.lib``,           ``dvt_top_typical.lib``,
+           ``dvt_tile_fast.lib``               ``dvt_top_fast.lib``
+SDC        ``dvt_tile_MODE_CORNER.sdc``,       ``dvt_top_MODE_CORNER.sdc``,        ``make handoff``; the
+           MODE ``func`` or ``shift``, CORNER  the same six;                       flow's from the flow
+           ``slow``, ``typical`` or ``fast``;  ``dvt_top.sdc`` (the flow's)
+           ``dvt_tile.sdc`` (the flow's)
+pin order  ``dvt_tile_pin_order.txt``          ``dvt_top_pin_order.txt``           ``make handoff``
+=========  ==================================  ==================================  ========================
 
 ``signoff run signoff/LEVEL.toml`` also writes its own extraction for each corner
 (``build/signoff/LEVEL/parasitics/SS.spef``, ``TT.spef`` and ``FF.spef``) and the
 netlist that goes with it (``build/signoff/LEVEL/layout/final.v``). These are the
 parasitics that the signed-off timing used.
 
-The Liberty models of both levels are written from the routed databases with
-propagated clocks, one corner a session and without the SDC's driving cells, so their
-arcs include the level's own clock insertion. They keep the SDC's 5% derates, which a
-timing run that reads them applies again. Compared on the routed top, the tile's views
-read the top-to-tile and tile-to-top paths 7 to 72 ps better than flat timing of both
-netlists with sign-off's parasitics (top to tile 0 setup at SS: 187.0 ps by the views,
-114.8 ps flat; tile 7 to top hold at FF: 23.6 against 16.1 ps), so the views are not
-pessimistic. Flat timing is the reference at the boundary: every channel and
-boundary passes there, with at least 114.8 ps of setup at SS and 16.1 ps of hold at
-FF.
-The SDC files take their port delays from the mean clock arrival at the level's port
-registers with ``at_mean_arrival``, which they source from the sign-off
-installation. A chip-level timing run that reads them needs the same procedure, or
-the delays restated against its own clock arrivals.
+The Liberty models of both levels are written as described in `Tile timing views`_.
+The hand-off SDC files stand alone. ``flow/handoff/write_sdc.tcl`` reads the level's
+final database and SPEF at one corner, applies the project's constraints of one mode
+as sign-off does, and writes them out again with their comments and groups, with the
+clock reference of every port budget written as numbers (see `Clock reference`_).
+Since that reference differs between corners, each mode has one file per corner,
+which is read with the Liberty files of the same corner. Read with the level's
+netlist, SPEF and Liberty files alone, they give sign-off's port slacks: on the
+signed-off databases every endpoint whose worst path starts or ends at a port came
+out within 0.001 ps of sign-off's figure, for both levels, both modes and all three
+corners.
+
+In the shift mode OpenSTA passes no rising edge through the kit's clock gates
+(``ICGx*_ASAP7_75t_*``) with the Liberty files as shipped, because SE is held at 1
+and the condition ``when : "(ENA) + (!ENA * SE)"`` on the falling CLK to GCLK arc then
+disables the arc, so every gated register goes unclocked. Sign-off and the SDC
+generator remove that condition in a copy of the SEQ libraries, and a chip-level
+run in the shift mode must do the same.
+
+``flow/handoff/pin_order.tcl`` writes each level's pin order from its final database.
+It lists the pins of every edge with their direction, layer, offset from the edge's
+south or west end and order, and for the tile each west pin beside its east partner.
+``make handoff`` fails when a tile's east pin is not at exactly its west partner's
+offset, or when the ports in the database and in the port tables of the
+Mahanadi-DVT interface differ in any bit, in direction or, for the tile, in side.
 
 
 The tile as a hardened block
@@ -90,6 +103,71 @@ measured from the tile's clock pin with its SDC's driving cell. In the routed to
 eight tile pins are reached within 6 ps of each other (170.5 to 176.4 ps at SS).
 ``make check-flat-timing`` times the two levels together from their netlists and
 parasitics.
+
+
+Tile timing views
+=================
+
+The top is built and signed off with the tile's Liberty views, one per corner, which
+``flow/dvt_top/tile_views.tcl`` writes from the routed tile database with its
+parasitics and propagated clocks, one corner a session. Every arc refers to the
+tile's ``clk`` pin, so the tile's own clock insertion is inside the setup and hold
+values and the clock-to-output delays. ``write_timing_model`` alone gives a model
+that reads better than flat timing, for three reasons, and the script deals with each:
+
+* It sets the SDC's derates aside, and the top derates no timing check. The script
+  measures each input's setup and hold margin again with the tile's 5% derates (late
+  data against the early capture clock, and the reverse for hold) and writes those.
+* It gives each output one arc, from the latest arrival, which the top's hold
+  analysis then takes as well. The script adds a second arc from the earliest
+  arrival (marked ``sdf_cond : "earliest"``, so that OpenSTA keeps the two apart),
+  and the top takes the earlier of the two for hold. Output arcs stay nominal,
+  because the top derates them.
+* It counts a driving cell's delay into every arc, the clock's included, so the SDC's
+  ``set_driving_cell`` lines are left out, and without them every pin would see an
+  ideal edge. The views are therefore written at the edges of the slews that the top
+  may bring: data at 0 ps for hold and at the kit's limit of 320 ps for setup, and
+  the clock at 0 to 40 ps (the tile's own sign-off driver, ``BUFx4_ASAP7_75t_L``,
+  gives 35 ps at SS). Every data input carries ``max_transition : 320`` in the view,
+  so the top's slew check holds the top to that range.
+
+The SDC's case analysis is left out as well, so that one view serves both modes
+with the worse of each arc. The same script writes the top's hand-off models, with
+the top's functional SDC.
+
+``make check-view-timing`` times the top twice at each corner and mode, flat with
+both netlists and sign-off's parasitics and then through the views, and compares the
+worst slack of every boundary group: the top into each tile, each channel, and tile 7
+into the top. A group fails when the views read it more than 3 ps better than flat
+timing, or when a pin that flat timing times has no arc in the view. The views may
+read worse, and they do where the slew range or the clock's range is wide of the
+top's real slews.
+
+On the previous tile and top databases (run records "dvt_tile routing 1" and
+"dvt_top routing 1"), in the functional mode:
+
+====================================  ======  =====  ==========  ===========
+Group and check                       Corner  Flat   Old views   Fixed views
+====================================  ======  =====  ==========  ===========
+top to ``u_tile_0``, setup            SS      114.8  187.0       108.3
+top to ``u_tile_0``, hold             FF      48.9   51.6        37.3
+``u_tile_0`` to ``u_tile_1``, setup   SS      411.6  434.1       344.3
+``u_tile_1`` to ``u_tile_2``, hold    FF      38.3   57.3        31.2
+``u_tile_7`` to top, setup            SS      474.0  479.8       468.6
+``u_tile_7`` to top, hold             FF      16.1   23.6        14.7
+====================================  ======  =====  ==========  ===========
+
+All figures are worst slacks in ps. The old views are those that the top was signed
+off with, and the fixed ones are written by the present script from the same tile
+database. The old views read every channel, the top's paths into tile 0 and tile 7's
+paths into the top 4.8 to 72.2 ps better than flat timing in at least one corner and
+mode. The largest, top to tile 0 setup
+at SS, was 61 ps of input slew (the top drives ``cfg_in_data[2]`` with a 297 ps
+edge, which the model had taken as ideal) and 15 ps of the missing derates, less
+3 ps from the ideal clock edge. With the fixed views every group in both modes and
+both corners reads between 1.4 and 67 ps worse than flat timing. The largest
+pessimism is on the channels' setup at SS, where the 320 ps slew range costs
+about 67 ps against at least 399 ps of flat slack.
 
 
 Power and IR drop
@@ -169,6 +247,50 @@ Ports                              Clock        Functional mode              Shi
 The ``trk_`` inputs reach their register within two buffers of the pin, and the
 ``tag_`` outputs and every AXI4-Lite output, the ready signals included, are driven
 straight from flops. ``scan_en`` and ``scan_mode`` are held static in each mode.
+
+Clock reference
+---------------
+
+The mean arrival of a clock is taken over all of its registers, on the routed
+database with its extracted parasitics and the 5% derates, and counted from the edge
+at the block's clock pin. The timer counts the budgets from the register nearest
+that mean, using its early arrival for minimum delays and its late arrival for
+maximum delays. The hand-off SDC files give these figures and add them to the
+budgets, so an input delay there is the budget plus the arrival and an output delay
+the budget minus it. The figures are the same in both modes.
+
+=======  ============  ===========  =========  ==========  =========
+Corner   Level         Clock        Mean (ps)  Early (ps)  Late (ps)
+=======  ============  ===========  =========  ==========  =========
+slow     ``dvt_top``   ``clk``      353.1      328.7       377.6
+slow     ``dvt_top``   ``clk_axi``  337.1      313.2       359.6
+slow     ``dvt_tile``  ``clk``      202.6      182.8       222.5
+typical  ``dvt_top``   ``clk``      268.4      250.5       286.4
+typical  ``dvt_top``   ``clk_axi``  245.3      228.9       261.8
+typical  ``dvt_tile``  ``clk``      150.2      136.3       164.1
+fast     ``dvt_top``   ``clk``      219.4      204.9       233.9
+fast     ``dvt_top``   ``clk_axi``  191.4      179.1       203.8
+fast     ``dvt_tile``  ``clk``      121.7      110.2       133.3
+=======  ============  ===========  =========  ==========  =========
+
+With the edge at the block's clock pin as time zero, the chip must hold the
+following at each port. The figures are remeasured, and the SDC files rewritten,
+whenever the block's clock tree or parasitics change.
+
+* An input with budget B and minimum Bmin must settle at the pin by B plus the late
+  arrival, and must not change before Bmin plus the early arrival. A ``trk_`` word,
+  for example, must be at the pin by 400 + 377.6 = 777.6 ps at the slow corner and
+  must hold until 0 + 204.9 = 204.9 ps at the fast corner.
+* For an output with budget B and minimum Bmin, the chip's path from the pin to its
+  capturing register, setup time included, may take at most B minus the late
+  arrival, plus the arrival of the chip's own clock at that register. With the hold
+  time taken off, the same path must take at least Bmin minus the early arrival,
+  plus that clock arrival. For ``tag_`` at the slow corner this leaves
+  360 - 377.6 = -17.6 ps, so a capturing register clocked 353 ps after the edge,
+  as the block's own are on average, has 335 ps for the wire and its setup.
+* A tile's bus and scan ports count from the tile's own figures, so the top's
+  clock tree must keep the mean arrivals of adjacent tiles within 23 ps of each
+  other (see `The tile as a hardened block`_).
 
 
 Resets

@@ -80,10 +80,11 @@ $(TOP_TILE_VIEWS) &:
 	done
 
 # Hand-off views of both levels: GDS, LEF, Liberty at each corner (one
-# corner a session), netlist, SPEF, the flow's final SDC (LEVEL.sdc) and the
-# sign-off SDC of each mode (LEVEL_func.sdc, LEVEL_shift.sdc). The tile's LEF and Liberty are
-# the views the top was built with; the top's are written from its routed
-# database after the ECO and the top's functional SDC.
+# corner a session), netlist, SPEF, the flow's final SDC (LEVEL.sdc), a
+# standalone SDC for each mode and corner (LEVEL_MODE_CORNER.sdc) and the pin
+# order (LEVEL_pin_order.txt). The tile's LEF and Liberty are the views the
+# top was built with; the top's are written from its routed database after
+# the ECO and the top's functional SDC.
 HANDOFF_DIR ?= $(TOP_ROOT)/build/handoff
 define top_view
 	$(TOP_ORFS) FLOW_VARIANT=eco \
@@ -107,13 +108,40 @@ handoff:
 		cp $(TOP_ECO_RESULTS)/$$file $(HANDOFF_DIR)/dvt_top/dvt_top.$${file#6_final.}; \
 	done
 	cp $(TOP_TILE_VIEWS) $(HANDOFF_DIR)/dvt_tile/
-	for mode in func shift; do \
-		cp $(TOP_ROOT)/constraints/dvt_tile/$$mode.sdc $(HANDOFF_DIR)/dvt_tile/dvt_tile_$$mode.sdc; \
-		cp $(TOP_ROOT)/constraints/dvt_top/$$mode.sdc $(HANDOFF_DIR)/dvt_top/dvt_top_$$mode.sdc; \
+	HANDOFF_DB=$(TILE_RESULTS)/6_final.odb HANDOFF_INTERFACE=$(TOP_ROOT)/doc/interface.rst \
+		HANDOFF_SECTION="Tile ports" HANDOFF_PAIRS=1 \
+		HANDOFF_OUT=$(HANDOFF_DIR)/dvt_tile/dvt_tile_pin_order.txt \
+		openroad -exit -no_splash -threads 1 $(TOP_ROOT)/flow/handoff/pin_order.tcl
+	HANDOFF_DB=$(TOP_ECO_RESULTS)/6_final.odb HANDOFF_INTERFACE=$(TOP_ROOT)/doc/interface.rst \
+		HANDOFF_SECTION="Top ports" HANDOFF_PAIRS=0 \
+		HANDOFF_OUT=$(HANDOFF_DIR)/dvt_top/dvt_top_pin_order.txt \
+		openroad -exit -no_splash -threads 1 $(TOP_ROOT)/flow/handoff/pin_order.tcl
+	for corner in slow typical fast; do \
+		for mode in func shift; do \
+			$(TILE_ORFS) CORNERS=$$corner \
+				TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)' \
+				HANDOFF_DB=$(TILE_RESULTS)/6_final.odb \
+				HANDOFF_SPEF=$(TILE_RESULTS)/6_final.spef \
+				HANDOFF_SDC=$(TOP_ROOT)/constraints/dvt_tile/$$mode.sdc \
+				HANDOFF_OUT=$(HANDOFF_DIR)/dvt_tile/dvt_tile_$${mode}_$$corner.sdc \
+				RUN_LOG_NAME_STEM=handoff_sdc_$${mode}_$$corner \
+				RUN_SCRIPT=$(TOP_ROOT)/flow/handoff/write_sdc.tcl \
+				run; \
+			$(TOP_ORFS) FLOW_VARIANT=eco CORNERS=$$corner \
+				TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MACRO_LIBS) $(TOP_VIEWS)/dvt_tile_typical.lib' \
+				HANDOFF_DB=$(TOP_ECO_RESULTS)/6_final.odb \
+				HANDOFF_SPEF=$(TOP_ECO_RESULTS)/6_final.spef \
+				HANDOFF_SDC=$(TOP_ROOT)/constraints/dvt_top/$$mode.sdc \
+				HANDOFF_OUT=$(HANDOFF_DIR)/dvt_top/dvt_top_$${mode}_$$corner.sdc \
+				RUN_LOG_NAME_STEM=handoff_sdc_$${mode}_$$corner \
+				RUN_SCRIPT=$(TOP_ROOT)/flow/handoff/write_sdc.tcl \
+				run; \
+		done; \
 	done
 	$(call top_view,slow,1)
 	$(call top_view,typical,0)
 	$(call top_view,fast,0)
+	rm $(HANDOFF_DIR)/dvt_top/dvt_top_views.sdc
 	ls -l $(HANDOFF_DIR)/dvt_tile $(HANDOFF_DIR)/dvt_top
 
 top-tile-views:
