@@ -6,7 +6,8 @@ Before any design work the plan was reviewed independently, by working concrete
 cases through it step by step (areas and pin counts against the floorplan, budgets
 across boundaries and corners, the clock and power plans and the design's own
 hazards). Rows R1 to R16 are the failing cases that this review found, and rows C1
-to C6 those of a second review of the refined design. Each row gives the fix that
+to C6 those of a second review of the refined design. Rows V1 to V5 come from the
+reset sweeps and the mutant run on the frozen RTL. Each row gives the fix that
 the specification now holds, the testbench run (``test=NAME``), sign-off check or
 flow run that covers it, and its status. The status is that of the sign-offs of both
 levels (run records "dvt_tile routing 1" and "dvt_top routing 1"), which ran every
@@ -218,3 +219,73 @@ architecture gets the same review.
        ones included.
      - ``test=buffers``, checking the numbers around dropped events
      - passing
+   * - V1
+     - ``rst_n`` rises and an ``event_end`` word follows within four cycles. The
+       specification left its effect open over those four cycles, so a source could
+       not tell which word ends the discarding and which event is number 0, and the
+       testbench sent no ``event_end`` there.
+     - minor
+     - The specification states the first word taken: the one at the third edge after
+       the edge that first samples ``rst_n`` high. A rise inside the synchronizer's
+       setup and hold window moves that edge by one cycle. No RTL change.
+     - ``test=reset_core`` and ``test=reset_both``, with ``event_end`` at edges 2 and
+       3 after every release (testbench case 8), and the reset sweeps in all three
+       reset runs (case 7)
+     - passing: 30 releases with edge 2 ignored and edge 3 taken, and 45 sweep rounds
+       with the reset in every cycle of a write and of two reads
+   * - V2
+     - Mutant 22: tile 0's anchor capture with ``word_valid`` stuck at 1, so a word
+       with anchor select bit 0 and no track would become the anchor.
+     - none
+     - None needed, as no sequence at the ports tells it apart. Tile 0's stream
+       register copies ``stream_valid`` and ``stream_anchor`` of the scheduler, which
+       are reset together. The scheduler's select is zero unless the word has a track,
+       and ``stream_valid`` is set for exactly those words, so ``word_anchor[0]`` = 1
+       implies ``word_valid`` = 1 in every cycle from the first core reset on. A stray
+       capture before that reset is undone by the tile's reset, which clears
+       ``anchor_held``, and only a capture sets it again, loading a new anchor.
+     - this argument; sign-off ``mutants`` sets it aside as a change that only scan mode
+       shows, or lists it as a survivor when that analysis does not finish
+     - set aside, equal at the ports
+   * - V3
+     - Mutant 99: tile 0's ``cfg_out_reset`` register stuck at 0. Each tile's reset is
+       the registered bus reset of the tile before it, so no tile is ever reset.
+     - none
+     - None needed, as no sequence at the ports tells it apart. A tile's reset clears
+       ``anchor_held``, the pipeline's valid bits and its own vote, and returns the
+       shadow and active cuts to the defaults. After every core reset the sender
+       sends all five cuts again, and no event starts before the map is in step, so
+       each event's first word copies freshly sent shadows into the active copies. The
+       first word of every pass carries ``pass_start``, which clears ``anchor_held`` in
+       every tile that does not capture and makes no pair, so a stale anchor never
+       pairs. Votes and jet ends still in the row drain within L + 7 = 21 cycles of the
+       scheduler's reset, while the bank units take no vote and no read-and-clear
+       during the reset and the 128-cycle zero sweep after it. They write no count and
+       return no data, so the peak finder sends no tag.
+     - this argument; sign-off ``mutants`` lists it as a survivor
+     - survivor, equal at the ports
+   * - V4
+     - Mutant 103: tile 5's internal reset (``cfg_out_reset & ~scan_mode``) with
+       ``cfg_out_reset`` stuck at 0. Tile 5 is never reset, and it still passes the
+       reset east.
+     - none
+     - None needed, as no sequence at the ports tells it apart, by the argument of V3
+       for one tile.
+     - this argument; sign-off ``mutants`` lists it as a survivor
+     - survivor, equal at the ports
+   * - V5
+     - Mutant 102: the scheduler's ``event_number_q`` loads ``drain_event_number`` in
+       every cycle without ``event_go`` instead of only at ``event_go``.
+     - none
+     - None needed, as no sequence at the ports tells it apart. ``event_number_q`` is
+       read at the peak finder's ``event_start``, two cycles after ``event_go``, and
+       into the jet tag's parity one cycle after each word is read from the buffer.
+       All these reads fall between the second cycle after ``event_go`` and the cycle
+       after the event's last word. In each of them the mutant holds
+       ``drain_event_number`` of the cycle before, which is the number of the buffer
+       being drained. That buffer is busy from ``event_go`` until ``buffer_release``
+       after the last word, so the parser cannot write its number, and
+       ``drain_buffer`` changes only at ``buffer_release``. The original holds the
+       same number, latched at ``event_go``.
+     - this argument; sign-off ``mutants`` lists it as a survivor
+     - survivor, equal at the ports

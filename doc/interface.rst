@@ -255,9 +255,10 @@ Ports                Clock        Delay outside the block                      M
 ===================  ===========  ===========================================  =====
 
 Inside, the ``trk_`` inputs reach their register within two buffers of the pin, and
-the ``tag_`` outputs are driven straight from a flop. Resets and scan ports are not
-timed at the ports. The resets are synchronized, and ``scan_en`` and ``scan_mode`` are
-static in each mode.
+the ``tag_`` outputs are driven straight from a flop. The resets are synchronized and
+are only bounded from the pin to the synchronizer's first flop, and ``scan_en`` and
+``scan_mode`` are static in each mode. The scan chain ports have budgets of the
+block's own, which the specification's "Top port budgets" section gives.
 
 
 Where requests meet
@@ -316,10 +317,11 @@ may rely on.
      - Ignored.
    * - First input after a core reset
      - Discarded up to and including the first word with ``event_end``, which is not
-       counted. The next event is number 0. For an ``event_end`` word in the cycle
-       in which ``rst_n`` rises or in the three cycles after it, the order is free.
-       It either ends the discarded input or is ignored with the reset, in which
-       case the discarding goes on to the next ``event_end``.
+       counted. The next event is number 0. Counting as edge 0 the ``clk`` edge at
+       which the reset synchronizer first samples ``rst_n`` high, words at edges 0 to
+       2 are ignored with the reset and every word from edge 3 on is taken. A rise
+       inside the synchronizer's setup and hold window moves this by one cycle at
+       most.
    * - AXI access while the AXI domain is in reset
      - Not accepted. Inside the block the reset ends in the third ``clk_axi``
        cycle after the one in which ``s_axi_aresetn`` rises, and the registered ready

@@ -487,6 +487,96 @@ after its own. The capturing tile's mean arrival may therefore be up to 23 ps la
 than the launching tile's. The top's clock tree must keep the mean arrivals of
 adjacent tiles within 23 ps of each other, which covers both limits.
 
+The tile's sign-off limits give no port budgets, so the tile's sign-off configuration
+sets its own. It holds every tile port, in both modes, to at least the 460 ps above
+on each side with minimums of 10 ps in and -25 ps out, and drives every input, the
+clock pin included, with ``BUFx4_ASAP7_75t_L`` and loads every output with 10 fF (the
+neighbour's port buffer and the channel, with room for a detour). The 460 ps is half
+the period less the setup uncertainty, plus 28 ps: (891 - 27) / 2 + 28 = 460. The
+shift-mode SDC splits its 5 ns period the same way, (5,000 - 27) / 2 + 28 = 2,515 ps
+on each side, and keeps the functional minimums because the crossing is the same wire
+and the same flops. In shift mode the configuration's 460 ps is therefore only a
+floor, which the SDC exceeds.
+
+Top port budgets
+----------------
+
+The top's ports face the rest of the chip, and their budgets also count from the mean
+clock arrival at the block's own port registers. The requirements give the budgets of
+the functional ports in functional mode, and the top's sign-off limits hold them,
+together with a ``BUFx4_ASAP7_75t_L`` driver (BUFx4 in the table) and a 10 fF load on
+those ports in every mode. The limits leave open the scan chains, the clock, reset and
+test control pins, and every port in shift mode. The block sets these in the top's
+sign-off configuration, and the SDC of each mode applies them with the same values.
+Every budget has a minimum of 0.
+
+=====================================  =====  ===========  ======================  ============  ======
+Ports                                  Mode   Clock        Budget (ps)             Driver, load  Set by
+=====================================  =====  ===========  ======================  ============  ======
+``trk_valid``, ``trk_data``            func   ``clk``      input 400               BUFx4         limits
+``tag_valid``, ``tag_data``            func   ``clk``      output 360              10 fF         limits
+``s_axi_*`` but ``s_axi_aresetn``      func   ``clk_axi``  890 each way            BUFx4, 10 fF  limits
+``scan_in[15:0]``, ``scan_out[15:0]``  func   ``clk``      356 each way            BUFx4, 10 fF  block
+``scan_in[16]``, ``scan_out[16]``      func   ``clk_axi``  712 each way            BUFx4, 10 fF  block
+all of the above                       shift  as in func   2,000 each way          as in func    block
+``rst_n``                              func   ``clk``      bound 891, no hold      BUFx4         block
+``rst_n``                              shift  ``clk``      bound 4,000, no hold    BUFx4         block
+``s_axi_aresetn``                      func   ``clk_axi``  bound 1,782, no hold    BUFx4         block
+``s_axi_aresetn``                      shift  ``clk_axi``  bound 4,000, no hold    BUFx4         block
+``clk``, ``clk_axi``                   both   (clocks)     none                    BUFx4         block
+``scan_en``, ``scan_mode``             both   none         none, held by case      BUFx4         block
+                                                           analysis
+=====================================  =====  ===========  ======================  ============  ======
+
+The chains carry no data in functional mode, but the flops at their ends are still
+timed there, so each end needs a budget. A chain port gets 40% of its clock's period
+on the outside, about the share of the ``tag_`` outputs (360 of 891 ps). That is
+356 ps on ``clk`` for chains 0 to 15 and 712 ps on ``clk_axi`` for chain 16, and it
+leaves 891 - 27 - 356 = 508 ps inside for a ``clk`` chain's path between the pin and
+its end flop.
+
+In shift mode both clocks run at the requirements' 200 MHz, a 5 ns period with rising
+edges aligned. The ports then face the tester through the chip's pads, whose delay
+and skew are not known at this level and are large against any path on the die. Every
+port therefore gets the same 40% of the period, 2,000 ps each way, functional ports
+included, and the block keeps 5,000 - 27 - 2,000 = 2,973 ps for its own side.
+
+``rst_n`` and ``s_axi_aresetn`` are asynchronous at the pins and feed only the first
+flop of their domain's synchronizer (see `Resets`_), so they have no budget against a
+clock and no hold check. In functional mode each is bounded by one period of its own
+domain, so that the wire from the pin cannot add a cycle to the three-cycle assertion
+latency. With ``scan_mode`` = 1 each pin drives its domain's reset directly, past the
+synchronizer. The tester holds both pins steady through a shift, so in shift mode the
+bound is 4,000 ps of the 5,000 ps period. Sign-off takes both pins as asynchronous
+inputs timed by the bound alone, although the ``s_axi_*`` name of the AXI4-Lite
+budgets also matches ``s_axi_aresetn``.
+
+``clk`` and ``clk_axi`` come from the chip's clock controller, and the resets, test
+controls and chains from the chip's test control. They are modelled with
+the same driver as the functional ports, and ``scan_out`` with the same 10 fF load.
+``scan_en`` and ``scan_mode`` are held at 0 in functional mode and at 1 in shift mode,
+so they need no budget.
+
+On the routed top with sign-off's parasitics (run record "dvt_top routing 1"), the
+worst paths through each group of ports have these slacks. Setup is worst at SS and
+hold at FF, and hold is the same in both modes.
+
+=====================================  ==============  ===============  ==============
+Ports                                  Setup, func,    Setup, shift,    Hold, FF (ps)
+                                       SS (ps)         SS (ps)
+=====================================  ==============  ===============  ==============
+``trk_`` inputs                        196.2           2,705.2          19.1
+``tag_`` outputs                       284.7           2,753.7          44.1
+``s_axi_`` inputs                      238.5           2,346.5          14.3
+``s_axi_`` outputs                     677.0           2,785.0          51.8
+``scan_in[15:0]``                      259.9           2,724.9          16.2
+``scan_out[15:0]``                     110.1           2,575.1          87.4
+``scan_in[16]``                        832.0           2,762.0          25.2
+``scan_out[16]``                       878.8           2,808.8          65.6
+``rst_n``, against its bound           464.5           2,934.3          (no check)
+``s_axi_aresetn``, against its bound   1,374.1         3,216.3          (no check)
+=====================================  ==============  ===============  ==============
+
 Result-bus alignment
 --------------------
 
@@ -763,6 +853,89 @@ Both together
    Both domains restart, and after release the default map is sent in full once the
    core is out of reset.
 
+First input after a core reset
+------------------------------
+
+Count as edge 0 the rising edge of ``clk`` at which the synchronizer's first flop
+first samples ``rst_n`` high. The parser ignores the words on ``trk_`` at edges 0, 1
+and 2, which include the word in the cycle in which ``rst_n`` rises, and takes every
+word from edge 3 on. A rise clear of the flop's setup and hold window is sampled at
+the first rising edge after it. A rise inside the window of an edge is sampled at
+that edge or at the next one, so the first word taken can move by one cycle and no
+more.
+
+Since the parser discards input up to its first ``event_end`` after the reset, only an
+``event_end`` word shows the difference. At edge 2 it is ignored and the discarding
+goes on. At edge 3 it ends the discarding, and the next event gets number 0.
+
+Reset tests
+-----------
+
+The testbench applies every reset at its minimum length. The runs ``test=reset_core``,
+``test=reset_axi`` and ``test=reset_both`` each end with a sweep of 15 resets of their
+kind (core alone, AXI alone, both together). Before each reset, random events and
+random register writes run for a random time and a map far from the defaults is
+written, so that events are draining and pairs are in the row when the reset comes. A
+``COS_CUT`` write and a ``TAGS_SENT`` read are then handshaken at one ``clk_axi`` edge
+H, and a ``STATUS`` read at H + 8. The reset reaches the logic at H - 3 in the first
+round and one ``clk`` cycle later in each round after, up to H + 11. This covers every
+cycle of the write from its handshake until tile 7 holds the value at H + 10, and
+every cycle of each read from the core-domain value that it returns (the one before
+its handshake) to its response at H + 2 or H + 10. The AXI logic is reset at
+``clk_axi`` edges only, so an AXI reset alone falls in each of the two ``clk`` cycles of
+a ``clk_axi`` period and reaches the slave at the next ``clk_axi`` edge. With both
+resets, the pins fall together and the slave is reset three or four cycles after the
+core. Through an AXI reset the requests stay on the pins and a response is awaited
+until the reset reaches the slave, as a master on another reset would behave.
+
+After each reset both ports are used in the first cycle in which they can be, and the
+next event must use the map exactly as it then stands. It is made of jets whose tags
+differ under every map that keeps one register of the map before the write, of the
+write or of the defaults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 24 16
+
+   * - Check
+     - Runs
+     - Testbench case
+   * - Core reset alone in mid-traffic, with input and AXI access right after it
+     - ``reset_core``
+     - 3, 7, 8, 10
+   * - AXI reset alone in mid-traffic, with requests held through it
+     - ``reset_axi``
+     - 7, 9, 10
+   * - Both resets from random traffic
+     - ``reset_both``
+     - 4, 7, 8, 9
+   * - Reset in each cycle of a write, from its handshake until tile 7 holds the value
+     - all three
+     - 7
+   * - Reset in each cycle of a counter read and a ``STATUS`` read, from the value to
+       the response
+     - all three
+     - 7
+   * - ``event_end`` at edges 2 and 3 after ``rst_n`` is sampled high, then event
+       number 0
+     - ``reset_core``, ``reset_both``
+     - 8
+   * - AXI requests held through the AXI reset, taken at the fourth ``clk_axi`` edge
+       after the rise
+     - ``reset_axi``, ``reset_both``
+     - 9
+   * - AXI access in the first ``clk_axi`` cycle out of a core reset
+     - ``reset_core``
+     - 10
+   * - Input in the first cycle after an AXI reset
+     - ``reset_axi``
+     - 10
+
+Every read of ``TAGS_SENT`` and ``STATUS`` in every run is checked against the edge at
+which it was taken. A read taken at the edge at which the core reset reaches the
+counters still returns the count before it, and ``STATUS[2]`` reads 1 at that edge.
+Sign-off repeats every run on the netlists from three random starts and from all ones.
+
 
 Measured figures
 ================
@@ -807,6 +980,15 @@ and GDS, and both gave SIGNOFF PASS on it (run records "dvt_tile routing 1" and
 "dvt_top routing 1"). From the freeze on, an RTL change needs a reason from a report, a
 review finding or a failing test, which its commit message names, and is followed by
 the bench, the mutants and coverage and a new sign-off of every level it touches.
+
+One change has been made since the freeze. The four-state simulation of the RTL failed
+to elaborate in Icarus, which reads neither a function that returns an unpacked array
+(the seed table of ``dvt_sine_square``) nor an unpacked array slice on a port (the
+partial-product rows of ``dvt_pair_products``, ``dvt_distance`` and
+``dvt_reciprocal``). The seed table is now a packed constant, and each row array is
+copied element by element. The logic is unchanged, which sign-off's equivalence check
+shows between the new RTL and both levels' netlists, and the tile was taken through
+routing and sign-off again on it.
 
 Coverage runs in CI with the mutants (``make mutants``). The twelve bench runs together
 reach all but three points of the RTL's lines and branches, which is above the 90%

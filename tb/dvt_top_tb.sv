@@ -36,6 +36,9 @@ module dvt_top_tb;
   localparam int AXI_TIMEOUT = 300;
   localparam int MESSAGE_LIMIT = 40;
   localparam logic [63:0] SYNC_WORD = 64'hE000_0000_0000_0000;
+  localparam int SWEEP_FIRST = -3;
+  localparam int SWEEP_LAST = 11;
+  localparam int TELLING_JETS = 12;
 
   // Track fields in the order of the track word, so that word[45:0] casts to a track
   typedef struct packed {
@@ -69,6 +72,8 @@ module dvt_top_tb;
 
   typedef logic [63:0] word_list_t[$];
   typedef track_t track_list_t[$];
+  typedef map_t map_list_t[$];
+  typedef enum {CORE_ALONE, AXI_ALONE, BOTH} reset_kind_t;
 
   // One clk cycle of the track input, with optional changes of the reset pins in the same cycle
   typedef struct packed {
@@ -90,6 +95,10 @@ module dvt_top_tb;
     logic [7:0]  address;
     logic [1:0]  response;
     longint      clock_edge;
+    longint      count_low;
+    longint      count_high;
+    logic [2:0]  status_known;
+    logic [2:0]  status_value;
   } axi_request_t;
 
   // What a directed step expects of one event: the model's bins of its jets (each jet carrying its pair
@@ -462,6 +471,7 @@ module dvt_top_tb;
   int tags_observed = 0;
   int tracks_dropped = 0;
   int jets_dropped = 0;
+  longint tag_edges[$];
 
   // Annotations from the model's vectors, by event number
   bit annotate_file_tags = 0;
@@ -489,11 +499,12 @@ module dvt_top_tb;
   longint axi_rise_edge = -1000;
   bit axi_clear_due = 0;
   bit axi_judged = 0;
+  longint write_after_axi_reset = -1;
+  longint read_after_axi_reset = -1;
 
-  // An event_end word in the edge at which rst_n is first high or in the three after may be ignored or
-  // taken, so the bench sends none there; later words are taken
+  // The parser takes words from the third edge after the one that first samples rst_n high
   function automatic bit core_accepts_input();
-    return core_pin_high && cycle > core_rise_edge + RESET_STAGES;
+    return core_pin_high && cycle >= core_rise_edge + RESET_STAGES;
   endfunction
 
   // Which values of CONTROL.enable the parser may take at an event's first word: the old one up to the
@@ -551,8 +562,6 @@ module dvt_top_tb;
     logic [63:0] word;
     if (trk_valid !== 1'b1) return;
     word = trk_data;
-    if (core_pin_high && !core_accepts_input() && word[63] && outputs_judged)
-      fail("bench sent an event_end word in the cycles in which a core reset ends");
     if (!core_accepts_input()) return;
     if (!parser_synchronized) begin
       if (word[63]) parser_synchronized = 1;
@@ -589,6 +598,8 @@ module dvt_top_tb;
       axi_fall_seen = 1;
       axi_fall_edge = cycle;
       axi_clear_due = 1;
+      write_after_axi_reset = -1;
+      read_after_axi_reset = -1;
       add_version(DEFAULT_MAP, cycle, cycle + 2 * RESET_STAGES);
     end else if (s_axi_aresetn && !axi_pin_high) begin
       axi_pin_high = 1;
@@ -711,6 +722,7 @@ module dvt_top_tb;
     string expected_text;
 
     tags_observed++;
+    tag_edges.push_back(cycle);
     last_tag_any = cycle;
     number = word[31:22];
     slot = word[20:17];
@@ -849,6 +861,7 @@ module dvt_top_tb;
     tags_observed = 0;
     tracks_dropped = 0;
     jets_dropped = 0;
+    tag_edges.delete();
   endfunction
 
   // Tags and core reset: the reset reaches the logic RESET_STAGES edges after the pin falls
@@ -896,6 +909,8 @@ module dvt_top_tb;
     request.clock_edge = clock_edge;
     writes_waiting.push_back(request);
     last_write_edge = clock_edge;
+    if (write_after_axi_reset < 0 && axi_fall_seen && axi_pin_high && clock_edge > axi_rise_edge)
+      write_after_axi_reset = clock_edge;
     if (request.response == OKAY) begin
       add_version(apply_write(current_map(), s_axi_awaddr, s_axi_wdata, s_axi_wstrb), clock_edge, -1);
 
@@ -918,13 +933,49 @@ module dvt_top_tb;
       if (version_start[k] == request.clock_edge && version_settled[k] < 0) version_settled[k] = clock_edge;
   endfunction
 
+  // TAGS_SENT counts a tag from the second cycle after its tag_valid, so a read taken at an edge returns
+  // the tags up to three edges before it, or up to the edge before it where the order is free. Counters
+  // are cleared at the first edge of a core reset.
+  function automatic void expected_count(longint clock_edge, output longint low, output longint high);
+    low = 0;
+    foreach (tag_edges[i])
+      if (tag_edges[i] <= clock_edge - 3) low++;
+    high = tag_edges.size();
+  endfunction
+
+  // STATUS bits that a read taken at this edge must show. The core's reset is in effect at the edges from
+  // RESET_STAGES after the edge that samples rst_n low up to RESET_STAGES after the one that samples it
+  // high, and STATUS[2] is that reset as it stood before the edge. The sweep and the resend start at the
+  // first edge of the reset.
+  function automatic void expected_status(longint clock_edge, output logic [2:0] known, output logic [2:0] value);
+    longint enter;
+    longint leave;
+    bit released;
+    enter = core_fall_edge + RESET_STAGES;
+    released = core_pin_high && core_rise_edge > core_fall_edge;
+    leave = released ? core_rise_edge + RESET_STAGES : 64'h7FFF_FFFF_FFFF_FFFF;
+    known = 3'b100;
+    value = {clock_edge >= enter && clock_edge < leave, 2'b00};
+    if (clock_edge > enter && clock_edge <= leave + 120) begin
+      known[1] = 1'b1;
+      value[1] = 1'b1;
+    end else if (released && clock_edge >= leave + 136) begin
+      known[1] = 1'b1;
+    end
+    if (clock_edge > enter && clock_edge <= leave + 1) known[0] = 1'b1;
+  endfunction
+
   function automatic void accept_read(longint clock_edge);
     axi_request_t request;
     request.address = s_axi_araddr;
     request.response = read_response(s_axi_araddr);
     request.clock_edge = clock_edge;
+    expected_count(clock_edge, request.count_low, request.count_high);
+    expected_status(clock_edge, request.status_known, request.status_value);
     reads_waiting.push_back(request);
     last_read_edge = clock_edge;
+    if (read_after_axi_reset < 0 && axi_fall_seen && axi_pin_high && clock_edge > axi_rise_edge)
+      read_after_axi_reset = clock_edge;
   endfunction
 
   function automatic void complete_read(longint clock_edge);
@@ -957,6 +1008,14 @@ module dvt_top_tb;
       if (s_axi_rdata != ID_VALUE) fail($sformatf("ID reads %08x", s_axi_rdata));
     end else if (request.address == STATUS) begin
       if (s_axi_rdata[31:3] != 0) fail($sformatf("STATUS reads %08x, unused bits set", s_axi_rdata));
+      if ((s_axi_rdata[2:0] & request.status_known) != request.status_value)
+        fail($sformatf("STATUS read at edge %0d returned %03b, expected %03b in the bits %03b (rst_n low at %0d, high at %0d)",
+                       request.clock_edge, s_axi_rdata[2:0], request.status_value, request.status_known,
+                       core_fall_edge, core_rise_edge));
+    end else if (request.address == TAGS_SENT) begin
+      if (s_axi_rdata < request.count_low || s_axi_rdata > request.count_high)
+        fail($sformatf("TAGS_SENT read at edge %0d returned %0d, expected %0d to %0d", request.clock_edge,
+                       s_axi_rdata, request.count_low, request.count_high));
     end
   endfunction
 
@@ -1016,12 +1075,26 @@ module dvt_top_tb;
     if (cycle % 2 == 0) watch_axi();
   end
 
-  // Track input driver: one slot a clk cycle, idle when the queue is empty
+  // Track input driver: one slot a clk cycle, idle when the queue is empty. Words and reset pin changes
+  // may also be set for a given edge, ahead of the queue, and are driven half a cycle before it.
   input_slot_t input_queue[$];
+  logic [63:0] word_at[longint];
+  longint core_low_at = -1;
+  longint core_high_at = -1;
+  longint axi_low_at = -1;
+  longint axi_high_at = -1;
 
   always @(negedge clk) begin : input_driver
     input_slot_t slot;
-    if (input_queue.size() > 0) begin
+    if (cycle + 1 == core_low_at) rst_n = 1'b0;
+    if (cycle + 1 == core_high_at) rst_n = 1'b1;
+    if (cycle + 1 == axi_low_at) s_axi_aresetn = 1'b0;
+    if (cycle + 1 == axi_high_at) s_axi_aresetn = 1'b1;
+    if (word_at.exists(cycle + 1)) begin
+      trk_valid = 1'b1;
+      trk_data = word_at[cycle + 1];
+      word_at.delete(cycle + 1);
+    end else if (input_queue.size() > 0) begin
       slot = input_queue.pop_front();
       trk_valid = slot.valid;
       trk_data = slot.valid ? slot.data : {$urandom, $urandom};
@@ -1083,7 +1156,7 @@ module dvt_top_tb;
   endfunction
 
   task automatic wait_input_sent();
-    while (input_queue.size() > 0) @(negedge clk);
+    while (input_queue.size() > 0 || word_at.size() > 0) @(negedge clk);
     @(negedge clk);
   endtask
 
@@ -1143,7 +1216,8 @@ module dvt_top_tb;
   endtask
 
   // Waits for the handshake of the request on the pins, then for its response. With through_reset the
-  // request stays on the pins during an AXI reset, to be taken once the reset has ended.
+  // request stays on the pins during an AXI reset, to be taken once the reset has ended, and a response is
+  // waited for until the reset reaches the slave.
   task automatic axi_finish_write(input logic [7:0] address, input bit through_reset, output logic [1:0] response,
                                   output bit aborted);
     int waited;
@@ -1174,7 +1248,7 @@ module dvt_top_tb;
     waited = 0;
     forever begin
       axi_sample_point();
-      if (!s_axi_aresetn) begin
+      if (!s_axi_aresetn && (!through_reset || axi_in_reset(cycle + 1))) begin
         s_axi_bready = 1'b0;
         aborted = 1;
         return;
@@ -1223,13 +1297,19 @@ module dvt_top_tb;
 
   task automatic axi_read(input logic [7:0] address, output logic [31:0] data, output logic [1:0] response,
                           output bit aborted, input bit through_reset = 0, input int ready_delay = 0);
+    axi_drive_point();
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+    axi_finish_read(address, through_reset, ready_delay, data, response, aborted);
+  endtask
+
+  // Waits for the handshake of the read request on the pins, then for its data
+  task automatic axi_finish_read(input logic [7:0] address, input bit through_reset, input int ready_delay,
+                                 output logic [31:0] data, output logic [1:0] response, output bit aborted);
     int waited;
     aborted = 0;
     data = 'x;
     response = 2'bxx;
-    axi_drive_point();
-    s_axi_araddr = address;
-    s_axi_arvalid = 1'b1;
     waited = 0;
     forever begin
       axi_sample_point();
@@ -1253,7 +1333,7 @@ module dvt_top_tb;
     waited = 0;
     forever begin
       axi_sample_point();
-      if (!s_axi_aresetn) begin
+      if (!s_axi_aresetn && (!through_reset || axi_in_reset(cycle + 1))) begin
         s_axi_rready = 1'b0;
         aborted = 1;
         return;
@@ -1668,8 +1748,11 @@ module dvt_top_tb;
         count++;
       end
     end
-    if (count < jets || untold > 0)
+    if (count < jets || untold > 0) begin
       fail($sformatf("bench: found %0d of %0d jets that tell the maps apart, %0d maps untold", count, jets, untold));
+      foreach (others[i])
+        if (!told[i]) $display("untold map %p, expected %p", others[i], expected);
+    end
     if (words.size() > 0) words[words.size() - 1][63] = 1'b1;
     return words;
   endfunction
@@ -2437,7 +2520,7 @@ module dvt_top_tb;
     word_list_t words;
     logic [31:0] data;
     map_t map;
-    cycle_limit = 30000;
+    cycle_limit = 80000;
     tags_minimum = 0;
     start_up();
     synchronize();
@@ -2454,8 +2537,8 @@ module dvt_top_tb;
     send_checked('{16, 0, 8, 16});
     send_checked('{3, 16, 0});
 
-    // Reset while one event drains and the next one fills. A track word comes in the cycle rst_n rises,
-    // and an event end four cycles later, the first that must be taken.
+    // Reset while one event drains and the next one fills. Track words come in the cycle rst_n rises and
+    // in the three after it, the last of them the first word taken, and an event end follows.
     void'(queue_words(full_event()));
     words = full_event();
     for (int i = 0; i < 100; i++) queue_word(words[i]);
@@ -2495,6 +2578,8 @@ module dvt_top_tb;
 
     for (int round = 0; round < 4; round++) resend_write(round);
     check_counters();
+
+    for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) reset_round(CORE_ALONE, offset);
   endtask
 
   // Case 3: after a core reset that comes while a full event drains, with the row full of pairs, a
@@ -2559,7 +2644,7 @@ module dvt_top_tb;
     logic [1:0] response;
     bit aborted;
     int sizes[$];
-    cycle_limit = 12000;
+    cycle_limit = 80000;
     tags_minimum = 0;
     start_up();
     synchronize();
@@ -2609,6 +2694,8 @@ module dvt_top_tb;
       end
     join
     check_counters();
+
+    for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) reset_round(AXI_ALONE, offset);
   endtask
 
   // Both resets from a random state, each released in either clk cycle of a clk_axi period
@@ -2642,7 +2729,7 @@ module dvt_top_tb;
     longint fall;
     string outcome;
     string release_text;
-    cycle_limit = 30000;
+    cycle_limit = 80000;
     tags_minimum = 0;
     start_up();
     synchronize();
@@ -2701,12 +2788,7 @@ module dvt_top_tb;
       join
       fork
         begin
-          repeat (CORE_RESET_CYCLES - 1) @(negedge clk);
-
-          // Between the edges the next four queued words are the ones of the free window: no event ends there
-          @(posedge clk);
-          for (int k = 0; k < 4 && k < input_queue.size(); k++) input_queue[k].data[63] = 1'b0;
-          @(negedge clk);
+          repeat (CORE_RESET_CYCLES) @(negedge clk);
           rst_n = 1'b1;
         end
         begin
@@ -2757,6 +2839,322 @@ module dvt_top_tb;
       send_checked(sizes);
       check_counters();
     end
+
+    for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) reset_round(BOTH, offset);
+  endtask
+
+  // Reset sweeps
+  //
+  // A COS_CUT write and a TAGS_SENT read are handshaken at one clk_axi edge H, and a STATUS read at
+  // H + 8. The reset reaches the logic at H + offset. Offsets -3 to 11 cover every cycle from the values
+  // that the reads return to their responses (H + 2 and H + 10), and from the write's handshake until
+  // tile 7 holds the value at H + 10.
+  function automatic map_t random_far_map();
+    logic [14:0] cos_cuts[4] = '{15'h1E00, 15'h1C00, 15'h1F00, 15'h1D00};
+    logic [13:0] sin_cuts[3] = '{14'h0100, 14'h0020, 14'h0040};
+    map_t map;
+    map = DEFAULT_MAP;
+    map.cos_cut = cos_cuts[$urandom_range(3, 0)];
+    map.sin_cut = sin_cuts[$urandom_range(2, 0)];
+    map.ip_min = 14'($urandom_range(60, 10));
+    map.ip_max = 14'($urandom_range(3000, 300));
+    map.quality = ($urandom_range(1, 0) == 0) ? 4'h1 : 4'h3;
+    map.count_threshold = 11'($urandom_range(2, 0));
+    map.bin_threshold = 5'($urandom_range(16, 6));
+    return map;
+  endfunction
+
+  // The map with one register taken from one of the sources, wherever that changes it
+  function automatic map_list_t single_mixes(map_t expected, map_list_t sources);
+    map_list_t mixes;
+    map_t mixed;
+    bit known;
+    foreach (sources[i])
+      for (int address = COS_CUT; address <= BIN_THRESHOLD; address += 4) begin
+        mixed = apply_write(expected, 8'(address), map_register(sources[i], 8'(address)), 4'hF);
+        known = mixed == expected;
+        foreach (mixes[k])
+          if (mixes[k] == mixed) known = 1;
+        if (!known) mixes.push_back(mixed);
+      end
+    return mixes;
+  endfunction
+
+  function automatic string from_handshake(longint offset);
+    if (offset == 0) return "H";
+    return $sformatf("H%s%0d", (offset > 0) ? "+" : "-", (offset > 0) ? offset : -offset);
+  endfunction
+
+  task automatic wait_drive_point(longint drive);
+    while (cycle < drive) @(negedge clk);
+    if (cycle != drive || drive % 2 == 0) fail($sformatf("bench: drive point %0d missed (cycle %0d)", drive, cycle));
+  endtask
+
+  // Write and read held at the pins from inside an AXI reset, unless a request is held there already
+  task automatic wait_axi_logic_reset(output bit over);
+    over = 0;
+    while (s_axi_aresetn || !axi_in_reset(cycle + 1)) begin
+      if (s_axi_aresetn && cycle > axi_low_at) begin
+        over = 1;
+        return;
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic write_through_reset(logic [7:0] address, logic [31:0] data);
+    logic [1:0] response;
+    bit aborted;
+    bit over;
+    wait_axi_logic_reset(over);
+    if (!over) axi_write(address, data, 4'hF, response, aborted, 1);
+  endtask
+
+  task automatic read_through_reset(logic [7:0] address);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit aborted;
+    bit over;
+    wait_axi_logic_reset(over);
+    if (!over) axi_read(address, data, response, aborted, 1);
+  endtask
+
+  // One reset of minimum length, from random traffic and a random map, reaching the logic at an offset
+  // from the handshakes. Every port is then used in the first cycle in which it may be.
+  task automatic reset_round(reset_kind_t kind, int offset);
+    bit core;
+    bit axi;
+    map_t previous;
+    map_t written;
+    map_t required;
+    map_list_t sources;
+    map_list_t others;
+    longint drive;
+    longint handshake;
+    longint core_edge;
+    longint axi_edge;
+    longint axi_sample;
+    longint leave;
+    longint write_before;
+    longint write_edge;
+    longint count_edge;
+    longint status_edge;
+    longint late_write_edge;
+    longint late_read_edge;
+    logic [31:0] count;
+    logic [31:0] status;
+    logic [31:0] late_status;
+    logic [10:0] late_threshold;
+    logic [13:0] held_sin_cut;
+    logic [1:0] response;
+    bit write_aborted;
+    bit count_aborted;
+    bit status_aborted;
+    bit aborted;
+    event_plan probe;
+    event_plan plan;
+    word_list_t words;
+    string reset_text;
+    string write_text;
+    string read_text;
+    string edge_text;
+
+    core = kind != AXI_ALONE;
+    axi = kind != CORE_ALONE;
+
+    // Random start: traffic, random writes, then a map far from the defaults
+    traffic_stop = 0;
+    writer_stop = 0;
+    fork
+      random_traffic();
+      random_writer(5, 80);
+    join_none
+    wait_cycles($urandom_range(300, 60));
+    writer_stop = 1;
+    while (writer_running) @(negedge clk);
+    write_differing(random_far_map());
+
+    // With the core left running, input stops at an event end and one buffer is kept free, so that the
+    // event sent right after the reset is taken
+    if (!core) begin
+      traffic_stop = 1;
+      while (traffic_running) @(negedge clk);
+      wait_room();
+    end
+    wait_cycles(12);
+    previous = current_map();
+    written = previous;
+    written.cos_cut = 15'h1800;
+    late_threshold = 11'($urandom_range(5, 4));
+    held_sin_cut = (previous.sin_cut == 14'h0080) ? 14'h00C0 : 14'h0080;
+
+    // Reset pins around the handshake edge, each low for its minimum length
+    drive = cycle + 12;
+    if (drive % 2 == 0) drive++;
+    handshake = drive + 4;
+    core_edge = handshake + offset - RESET_STAGES;
+    axi_edge = core ? core_edge : handshake + offset - 2 * RESET_STAGES;
+    axi_sample = (axi_edge % 2 == 1) ? axi_edge : axi_edge + 1;
+    leave = core_edge + CORE_RESET_CYCLES + RESET_STAGES;
+    if (core) begin
+      core_low_at = core_edge;
+      core_high_at = core_edge + CORE_RESET_CYCLES;
+    end
+    if (axi) begin
+      axi_low_at = axi_edge;
+      axi_high_at = axi_sample + 2 * AXI_RESET_CYCLES;
+    end
+
+    // After rst_n rises, event_end words at the last edge that ignores input and at the first that takes
+    // it, then a probe event that must be number 0. After an AXI reset alone the probe's first word comes
+    // in the first cycle after the AXI logic has left reset.
+    probe = new();
+    probe.label = "probe";
+    words = event_of_sizes('{$urandom_range(TRACKS_PER_JET, 6), $urandom_range(TRACKS_PER_JET, 0), 3});
+    if (core) begin
+      words.push_front(SYNC_WORD);
+      words.push_front(SYNC_WORD);
+      foreach (words[i]) word_at[core_high_at + RESET_STAGES - 1 + i] = words[i];
+    end else begin
+      foreach (words[i]) word_at[axi_high_at + 2 * RESET_STAGES + i] = words[i];
+      plans.push_back(probe);
+    end
+    tags_minimum += 3;
+
+    // The write and the first read at one drive point, the STATUS read behind the first read
+    wait_drive_point(drive);
+    write_before = last_write_edge;
+    status_aborted = 0;
+    s_axi_awaddr = COS_CUT;
+    s_axi_wdata = {17'b0, written.cos_cut};
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_araddr = TAGS_SENT;
+    s_axi_arvalid = 1'b1;
+    status = 'x;
+    status_edge = -1;
+    late_write_edge = -1;
+    late_read_edge = -1;
+    fork
+      begin
+        axi_finish_write(COS_CUT, axi, response, write_aborted);
+        write_edge = (last_write_edge == write_before) ? -1 : last_write_edge;
+        if (axi) write_through_reset(SIN_CUT, {18'b0, held_sin_cut});
+
+        // First clk_axi edge with the core out of reset
+        if (kind == CORE_ALONE) begin
+          late_write_edge = (leave % 2 == 1) ? leave : leave + 1;
+          wait_drive_point(late_write_edge - 4);
+          s_axi_awaddr = COUNT_THRESHOLD;
+          s_axi_wdata = {21'b0, late_threshold};
+          s_axi_wstrb = 4'hF;
+          s_axi_awvalid = 1'b1;
+          s_axi_wvalid = 1'b1;
+          axi_finish_write(COUNT_THRESHOLD, 0, response, aborted);
+          if (last_write_edge != late_write_edge)
+            fail($sformatf("bench: COUNT_THRESHOLD write taken at edge %0d, not %0d", last_write_edge, late_write_edge));
+        end
+      end
+      begin
+        axi_finish_read(TAGS_SENT, axi, 0, count, response, count_aborted);
+        count_edge = last_read_edge;
+        if (!count_aborted) begin
+          axi_read(STATUS, status, response, status_aborted, axi);
+          status_edge = last_read_edge;
+        end
+        if (axi) read_through_reset(IP_MAX);
+
+        // STATUS at the last clk_axi edge of the core reset where the read channel is free by then, else
+        // at the first one after it
+        if (kind == CORE_ALONE) begin
+          late_read_edge = (leave % 2 == 1) ? leave - 2 : leave - 1;
+          if (cycle > late_read_edge - 4) late_read_edge += 2;
+          if (cycle > late_read_edge - 4)
+            fail($sformatf("bench: read channel busy at the end of the core reset (offset %0d)", offset));
+          wait_drive_point(late_read_edge - 4);
+          s_axi_araddr = STATUS;
+          s_axi_arvalid = 1'b1;
+          axi_finish_read(STATUS, 0, 0, late_status, response, aborted);
+          if (last_read_edge != late_read_edge)
+            fail($sformatf("bench: STATUS read taken at edge %0d, not %0d", last_read_edge, late_read_edge));
+        end
+      end
+      if (core) begin
+        while (core_pin_high) @(negedge clk);
+        traffic_stop = 1;
+        input_queue.delete();
+        plans.push_back(probe);
+      end
+    join
+    while (!rst_n || !s_axi_aresetn) @(negedge clk);
+    core_low_at = -1;
+    core_high_at = -1;
+    axi_low_at = -1;
+    axi_high_at = -1;
+    traffic_stop = 1;
+    while (traffic_running) @(negedge clk);
+    wait_drained();
+
+    if (core) reset_text = {"rst_n low at ", from_handshake(core_edge - handshake), ", core reset at ", from_handshake(offset)};
+    if (kind == BOTH) reset_text = {reset_text, ", "};
+    if (axi) reset_text = {reset_text, "s_axi_aresetn low at ", from_handshake(axi_edge - handshake), ", AXI reset at ",
+                                 from_handshake(axi_sample + 2 * RESET_STAGES - handshake)};
+    if (write_edge < 0) write_text = "not taken";
+    else write_text = {"taken at ", from_handshake(write_edge - handshake), write_aborted ? ", no response" : ", answered"};
+    if (count_aborted) read_text = "TAGS_SENT read cut by the reset";
+    else read_text = $sformatf("TAGS_SENT read at %s gave %0d", from_handshake(count_edge - handshake), count);
+    if (status_edge >= 0 && !status_aborted)
+      read_text = {read_text, $sformatf(", STATUS at %s gave %03b", from_handshake(status_edge - handshake), status[2:0])};
+
+    // Input around the first word taken after rst_n rises, or in the first cycle after the AXI reset
+    if (!probe.finished || probe.mismatches > 0 || (core && probe.number != 0))
+      fail($sformatf("CASE %0d: the event sent right after the reset (%s) did not give its tags as event 0",
+                     core ? 8 : 10, reset_text));
+    else if (core)
+      $display("CASE 8 pass: (%s) event_end words at %0d and %0d edges after rst_n was sampled high: %s",
+               reset_text, RESET_STAGES - 1, RESET_STAGES, "the first ignored, the second taken, the next event number 0");
+    else
+      $display("CASE 10 pass: (%s) an event whose first word came %0d edges after s_axi_aresetn was sampled high %s",
+               reset_text, 2 * RESET_STAGES, "gave all its tags");
+
+    // Requests held through the AXI reset are taken at the fourth clk_axi edge after the rise
+    if (axi) begin
+      if (write_after_axi_reset != axi_rise_edge + 8 || read_after_axi_reset != axi_rise_edge + 8)
+        fail($sformatf("CASE 9: write and read held through the AXI reset taken at %0d and %0d edges after the rise, not 8",
+                       write_after_axi_reset - axi_rise_edge, read_after_axi_reset - axi_rise_edge));
+      else
+        $display("CASE 9 pass: (%s) a write and a read held through the AXI reset were taken 8 edges after the rise",
+                 reset_text);
+    end
+    if (kind == CORE_ALONE) begin
+      if (late_read_edge < leave) edge_text = "last clk_axi edge in";
+      else edge_text = "first clk_axi edge out of";
+      $display("CASE 10 pass: (%s) a STATUS read at the %s the core reset gave %03b; %s", reset_text, edge_text,
+               late_status[2:0], "a COUNT_THRESHOLD write at the first edge out of it follows in CASE 7");
+    end
+
+    // The next event uses the map as it now stands, with no register of the map before the write, of the
+    // write, or of the defaults left over where the map differs from them
+    required = current_map();
+    sources = '{previous, DEFAULT_MAP};
+    if (axi) sources.push_back(written);
+    others = single_mixes(required, sources);
+    words = telling_event(required, others, TELLING_JETS, 0, 0);
+    plan = new();
+    plan.label = "CASE 7";
+    plan.required_version = version_value.size() - 1;
+    plans.push_back(plan);
+    send_event(words);
+    tags_minimum += TELLING_JETS;
+    wait_drained();
+    if (!plan.finished || plan.mismatches > 0)
+      fail($sformatf("CASE 7: after a reset (%s) with a COS_CUT write %s, the next event did not use the map",
+                     reset_text, write_text));
+    else
+      $display("CASE 7 pass: %s; COS_CUT write %s; %s; the next event used the map", reset_text, write_text,
+               read_text);
+    check_counters();
   endtask
 
   // Mixed random traffic

@@ -73,8 +73,6 @@ Open and weaknesses:
 - Four mutants survive, judged unobservable at the ports: a valid bit in the tile's
   anchor capture, the tile's own reset in tiles 0 and 5 (the top resends the map and
   sweeps the banks after every core reset), and the event-number latch.
-- The specification's limits for the top give no budgets for the scan, clock and reset
-  ports or for shift mode; signoff/dvt_top.toml adds them, tightening nothing locked.
 - The tile's Liberty views read the boundary paths 7 to 72 ps better than flat timing
   (the views carry the tile SDC's derates, and the top derates them again, yet they are
   not pessimistic). Flat timing passes at every boundary and is the reference there.
