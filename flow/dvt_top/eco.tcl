@@ -250,27 +250,49 @@ if { [llength $touched_nets] == 0 && [llength $resized] == 0 } {
   say "[llength $touched_nets] nets changed: [join [lmap net $touched_nets { $net getName }] {, }]"
   global_route -end_incremental
 
-  # Every signal wire is taken out and the whole top routed again on the
-  # global routes. Routed over the old wires, the changed nets left 124
-  # violations after two passes, and the router then stopped with DRT-1231
-  # (no access point) on the scan input of a flop that no change touched.
-  set destroyed 0
-  foreach net [$block getNets] {
-    if { [$net getSigType] in {POWER GROUND} || [$net isSpecial] } {
-      continue
-    }
+  # Only the changed nets lose their wires and are routed again. The router
+  # can stop with DRT-1231 (a pin without an access point) on a net that no
+  # change touched, beside a moved cell. That net is then routed again too,
+  # and named in the report.
+  foreach net $touched_nets {
     set wire [$net getWire]
     if { $wire ne "NULL" } {
       odb::dbWire_destroy $wire
-      incr destroyed
     }
   }
-  say "$destroyed signal nets lose their wires and are routed again"
+  say "[llength $touched_nets] changed nets lose their wires and are routed again"
   set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
   if { [env_var_exists_and_non_empty OR_SEED] } {
     lappend route_args -or_seed $::env(OR_SEED)
   }
-  detailed_route {*}$route_args
+  set retries 0
+  while { 1 } {
+    utl::teeStringBegin
+    set failed [catch { detailed_route {*}$route_args } message]
+    set route_log [utl::teeStringEnd]
+    if { !$failed } {
+      break
+    }
+    if { ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]
+      || [incr retries] > 5 } {
+      error "detailed_route stopped: $message"
+    }
+    set slash [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr { $slash - 1 }]]
+    set inst [$block findInst $inst_name]
+    if { $inst eq "NULL" } {
+      set inst [$block findInst [string map {\\ ""} $inst_name]]
+    }
+    if { $inst eq "NULL" } {
+      error "DRT-1231 names $pin_name, which is not in the database"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr { $slash + 1 }] end]] getNet]
+    say "DRT-1231: $pin_name has no access point; its net [$net getName], which the ECO did not change, is routed again"
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend touched_nets $net
+  }
   set rounds 0
   while { [check_antennas] && $rounds < 3 } {
     repair_antennas
