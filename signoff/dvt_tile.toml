@@ -51,3 +51,25 @@ reason = "result_in lane 7 is dropped by design: the lanes shift east by one and
 
 [power]
 workload = "test=workload"
+
+# The hand-off's text views, committed in handoff/ by make handoff-commit,
+# against the ones make handoff has just built
+[[rebuilt]]
+committed = "handoff/dvt_tile/*.lef"
+built = "build/handoff/dvt_tile/*.lef"
+
+[[rebuilt]]
+committed = "handoff/dvt_tile/*.lib"
+built = "build/handoff/dvt_tile/*.lib"
+
+[[rebuilt]]
+committed = "handoff/dvt_tile/*_func_*.sdc"
+built = "build/handoff/dvt_tile/*_func_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/dvt_tile/*_shift_*.sdc"
+built = "build/handoff/dvt_tile/*_shift_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/dvt_tile/*_pin_order.txt"
+built = "build/handoff/dvt_tile/*_pin_order.txt"

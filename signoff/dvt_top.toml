@@ -148,3 +148,34 @@ command = "make check-flat-timing"
 says = "FAIL  u_tile_3 to u_tile_4 setup"
 needs = ["build/dvt_tile/results/asap7/dvt_tile/base/6_final.v", "build/dvt_tile/results/asap7/dvt_tile/base/6_final.spef",
          "build/dvt_top/results/asap7/dvt_top/eco/6_final.v", "build/dvt_top/results/asap7/dvt_top/eco/6_final.spef"]
+
+[[fault]]
+name = "view_setup_optimistic"
+build = "tclsh tests/faults/view_setup_optimistic.tcl"
+command = "make check-view-timing CHECK_CORNERS=slow CHECK_MODES=func"
+says = "FAIL  top to u_tile_0 setup"
+needs = ["build/dvt_tile/results/asap7/dvt_tile/base/6_final.v", "build/dvt_tile/results/asap7/dvt_tile/base/6_final.spef",
+         "build/dvt_top/results/asap7/dvt_top/eco/6_final.v", "build/dvt_top/results/asap7/dvt_top/eco/6_final.spef",
+         "build/dvt_top/views/dvt_tile_slow.lib"]
+
+# The hand-off's text views, committed in handoff/ by make handoff-commit,
+# against the ones make handoff has just built
+[[rebuilt]]
+committed = "handoff/dvt_top/*.lef"
+built = "build/handoff/dvt_top/*.lef"
+
+[[rebuilt]]
+committed = "handoff/dvt_top/*.lib"
+built = "build/handoff/dvt_top/*.lib"
+
+[[rebuilt]]
+committed = "handoff/dvt_top/*_func_*.sdc"
+built = "build/handoff/dvt_top/*_func_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/dvt_top/*_shift_*.sdc"
+built = "build/handoff/dvt_top/*_shift_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/dvt_top/*_pin_order.txt"
+built = "build/handoff/dvt_top/*_pin_order.txt"
