@@ -2,15 +2,17 @@
 Mahanadi-DVT integration notes
 ===============================
 
-``dvt_top`` is a hardened block of 585.8 x 129.6 um on ASAP7. It contains eight
-hardened intersection tiles (``dvt_tile``, 50.49 x 98.82 um each) in one row and ten
+``dvt_top`` is a hardened block of 578.88 x 127.44 um on ASAP7. It contains eight
+hardened intersection tiles (``dvt_tile``, 49.518 x 96.930 um each) in one row and ten
 SRAM macros, and it runs at 1.122 GHz. Its ports, registers and behaviour are
 specified in the Mahanadi-DVT interface, and its design in the Mahanadi-DVT
 specification. These notes cover what the chip must provide and what it gets.
 
-Both levels are signed off (run records "dvt_tile routing 1" and "dvt_top routing
-1"). Figures marked as measured come from those runs and from the project's own
-checks on the same databases.
+The tile is signed off (run record "dvt_tile routing 2"). The top was signed off with
+the previous tile (run record "dvt_top routing 1"), and its database with the present
+tile is recorded in run record "dvt_top routing 2". Figures marked as measured come
+from those runs and from the project's own checks on the same databases, and each
+names its run.
 
 
 Hand-off views
@@ -76,8 +78,8 @@ Mahanadi-DVT interface differ in any bit, in direction or, for the tile, in side
 The tile as a hardened block
 ============================
 
-The top places the tiles unrotated at x = 49.248 + 55.728 k, y = 21.6 (lower left,
-k = 0 to 7), which leaves 5.24 um channels with hard placement blockages between
+The top places the tiles unrotated at x = 49.248 + 54.864 k, y = 21.6 (lower left,
+k = 0 to 7), which leaves 5.346 um channels with hard placement blockages between
 them. Neighbouring tiles connect by straight wires across each channel.
 
 ==================  =====  ==================================================================
@@ -98,9 +100,11 @@ outside the tile on each side, with minimum delays of 10 ps on inputs and -25 ps
 outputs, counted from the tile's mean clock arrival at its port flops. The top's clock
 tree must therefore bring the mean arrivals of adjacent tiles within 23 ps of each
 other. The Mahanadi-DVT specification derives these budgets in its section "Tile
-port budgets". Inside the routed tile the clock insertion is 200 to 227 ps at SS,
-measured from the tile's clock pin with its SDC's driving cell. In the routed top the
-eight tile pins are reached within 6 ps of each other (170.5 to 176.4 ps at SS).
+port budgets". Inside the routed tile the clock reaches its flops 160.5 to 219.2 ps
+after the clock pin at SS in the tile's slow view. Sign-off, with the SDC's driving
+cell, measures a mean arrival of 205.3 ps and a skew of 35.4 ps at SS (run record
+"dvt_tile routing 2"). In the first routed top the eight tile pins were reached within
+6 ps of each other (170.5 to 176.4 ps at SS, run record "dvt_top routing 1").
 ``make check-flat-timing`` times the two levels together from their netlists and
 parasitics.
 
@@ -181,9 +185,9 @@ per rail is shared between the levels, because their drops add.
 =========================  ======================================================
 Item                       Value
 =========================  ======================================================
-limit inside a tile        0.3% per rail (routed tile: 0.17% VDD, 0.16% VSS)
-limit in the top           1.7% per rail (routed top: 1.53% VDD, 1.50% VSS, worst
-                           over the bank columns at the east edge)
+limit inside a tile        0.3% per rail (routed tile: 0.14% VDD)
+limit in the top           1.7% per rail (first routed top: 1.53% VDD, 1.50%
+                           VSS, worst over the bank columns at the east edge)
 SRAM power for the drop    2 mW each, full rate, ten macros
 feed points                bumps every 50 um on each rail in three rows, each a
                            16 um pad modelled as five points along one M9 strap
@@ -191,7 +195,8 @@ feed points                bumps every 50 um on each rail in three rows, each a
                            by ``make top-bumps`` from the routed grid)
 =========================  ======================================================
 
-The bump pitch and footprint are an assumption of this design, which the chip's
+The routed figures are those of run records "dvt_tile routing 2" and "dvt_top routing
+1". The bump pitch and footprint are an assumption of this design, which the chip's
 bump plan and package must meet. A coarser bump pitch over the block, or feeds that
 reach the M9 straps through a narrower footprint, will raise the drop above the
 top's share, and the static analysis must then be repeated with the chip's own feed
@@ -216,12 +221,13 @@ two are timed as synchronous clocks, and transfers between them are single-cycle
 paths, so the chip must deliver them from one source with matched latency. The
 insertion limits let the chip balance the tagger with the track-jet finder and the
 decision logic, and skew over each clock's flops is at most 100 ps. Measured on the
-routed top with sign-off's parasitics (``make check-clock``), ``clk`` reaches its
-15,122 flops, the tiles' included, in 338 to 403 ps at SS (skew 65 ps) and 210 to
-249 ps at FF (skew 39 ps), and ``clk_axi`` its 119 flops in 338 to 353 ps at SS
-(skew 15 ps). Both clock pins
-are on the south edge. In shift mode both pins run at 200 MHz with rising edges
-aligned.
+first routed top with sign-off's parasitics (``make check-clock``, run record
+"dvt_top routing 1"), ``clk`` reaches its 15,122 flops, the tiles' included, in 338 to
+403 ps at SS (skew 65 ps) and 210 to 249 ps at FF (skew 39 ps), and ``clk_axi`` its
+119 flops in 338 to 353 ps at SS (skew 15 ps). The Mahanadi-DVT specification describes how the top's tree is
+balanced to the tiles and what the ECO stage may change, in its section "Balancing
+the top's tree". Both clock pins are on the south edge. In shift mode both pins run
+at 200 MHz with rising edges aligned.
 
 
 Port timing
@@ -255,9 +261,11 @@ The mean arrival of a clock is taken over all of its registers, on the routed
 database with its extracted parasitics and the 5% derates, and counted from the edge
 at the block's clock pin. The timer counts the budgets from the register nearest
 that mean, using its early arrival for minimum delays and its late arrival for
-maximum delays. The hand-off SDC files give these figures and add them to the
-budgets, so an input delay there is the budget plus the arrival and an output delay
-the budget minus it. The figures are the same in both modes.
+maximum delays. The hand-off SDC files give the figures of the databases that they
+are written from and add them to the budgets, so an input delay there is the budget
+plus the arrival and an output delay the budget minus it. The figures are the same in
+both modes. On the databases of run records "dvt_tile routing 1" and "dvt_top routing
+1" they were:
 
 =======  ============  ===========  =========  ==========  =========
 Corner   Level         Clock        Mean (ps)  Early (ps)  Late (ps)
@@ -272,6 +280,9 @@ fast     ``dvt_top``   ``clk``      219.4      204.9       233.9
 fast     ``dvt_top``   ``clk_axi``  191.4      179.1       203.8
 fast     ``dvt_tile``  ``clk``      121.7      110.2       133.3
 =======  ============  ===========  =========  ==========  =========
+
+The present tile's mean arrival at the slow corner is 205.3 ps (run record "dvt_tile
+routing 2").
 
 With the edge at the block's clock pin as time zero, the chip must hold the
 following at each port. The figures are remeasured, and the SDC files rewritten,
@@ -341,7 +352,9 @@ The event buffers (two ``fakeram_256x64``, 16.72 x 42.0 um) and the histogram ba
 wrappers ``dvt_sram_sp256x64`` and ``dvt_sram_2p128x64``. Their Liberty files give the
 typical corner only (clock to read data 218 ps, setup and hold 50 ps), which serves
 both the slow and the fast corner. The top's SDC files therefore derate their
-timing by 10%, and every figure that rests on it is an estimate. They have no
+delays by 10% and multiply their setup checks by 1.5 and their hold checks by 1.2 at
+every corner, as the Mahanadi-DVT specification derives in its section "SRAM timing
+margin". Every figure that rests on these models is an estimate. They have no
 layout, so the top's GDS leaves them empty. The kit's simulation model of the register file has the
 wrong ports, so the project uses its own (``sim/fakeregfile_128x64.v``). The chip
 must put real macros with the same ports and the same or better timing in their

@@ -9,7 +9,7 @@ and tags the jet when one bin collects enough votes. It is built on ASAP7 at
 1.122 GHz as eight identical intersection tiles (``dvt_tile``, ``u_tile_0`` in the
 west to ``u_tile_7`` in the east) in one row under a top (``dvt_top``), with ten
 SRAM macros in the top. The plan estimated the block at about 209,000 placed cells.
-It came out smaller, at about 152,000 cells after synthesis (see `Units and cells`_).
+It came out smaller, at about 151,000 cells after synthesis (see `Units and cells`_).
 
 Events are time-multiplexed over 18 trigger boards, so the tagger gets at most one
 event every 18 bunch crossings, which is 504 cycles of the core clock (28 times the
@@ -392,7 +392,7 @@ exponent.
 The depth P is the package constant ``PIPE_DEPTH`` and may not exceed 30. The plan
 estimated 22 to 26 stages. The RTL has P = 12, and every stage met the clock at SS
 after placement (+61.5 ps, run record "dvt_tile placement 1") and after routing
-(+50.7 ps, run record "dvt_tile routing 1"), so no stage had to be split further.
+(+30.3 ps, run record "dvt_tile routing 2"), so no stage had to be split further.
 
 
 Sizes and margins
@@ -418,11 +418,12 @@ top           resets, clock gates      synchronizers and gate wrappers          
 
 These are the plan's first estimates, which gave 24,000 cells a tile and 17,000 of
 the top's own, or 8 x 24,000 + 17,000 = 209,000 cells. As built, the tile synthesized
-to 17,253 cells (2,321.8 um^2, 1,542 flops), and the top's own logic to 13,647 cells
+to 17,186 cells (2,312.0 um^2, 1,542 flops), and the top's own logic to 13,647 cells
 in the flow at JETS = 12 (run record "dvt_top placement 1"). That makes the block
-about 8 x 17,253 + 13,647 = 152,000 cells after synthesis. The routed tile has
-18,454 cells with its clock tree, hold buffers and taps. JETS sizes the descriptor
-table and the scheduler, while the histogram keeps 16 slots at every JETS.
+about 8 x 17,186 + 13,647 = 151,000 cells after synthesis. The routed tile has
+18,373 cells with its clock tree, hold buffers and taps (run record "dvt_tile routing
+2"). JETS sizes the descriptor table and the scheduler, while the histogram keeps 16
+slots at every JETS.
 
 ==================  ======================  =====  ============  ===================
 Use                 Macro                   Count  Size (um)     Ports
@@ -433,10 +434,38 @@ histogram bank      ``fakeregfile_128x64``  8      8.36 x 33.6   one read, one w
 
 The event buffers sit behind ``dvt_sram_sp256x64`` and the banks behind
 ``dvt_sram_2p128x64``. Both Liberty models are typical only (clock to read data
-218 ps, setup and hold 50 ps), so timing through the macros is derated by 10% and
-every figure that rests on it is an estimate. The register-file model shipped with
+218 ps), so every figure that rests on them is an estimate, and their timing carries
+the margins of `SRAM timing margin`_. The register-file model shipped with
 the kit has the wrong ports, so the project has its own. Signal pins are on M4
 along the left edge, and VDD and VSS are M4 stripes across the whole macro.
+
+SRAM timing margin
+------------------
+
+Both SRAM models (``fakeram_256x64`` and ``fakeregfile_128x64``) have a typical
+Liberty view only, with a constant setup and hold time of 50 ps at every pin. Their
+delays are derated by 10% (early 0.90, late 1.10). Their checks get a margin as well,
+in the SDC of both modes. Setup times are multiplied by 1.5
+(``set_timing_derate -late 1.50 -cell_check``) and hold times by 1.2
+(``-early 1.20``). An SDC derate cannot differ by corner, so both factors apply at
+every corner.
+
+The factors follow the kit's scan flop ``SDFHx1`` (LVT). The largest setup time in its
+D-pin table is 40.3 ps at TT, 59.8 ps at SS and 33.6 ps at FF (the table means are
+16.1, 21.0 and 13.8 ps), so setup grows about 1.5 times from TT to SS. Its hold time
+reaches 18.7 ps at TT, 29.6 ps at SS and 15.3 ps at FF. At FF the typical value
+therefore already covers the hold, and the 20% covers the model's own uncertainty.
+At SS the flop's hold grows about 1.6 times. For the SRAM's 50 ps that would be 80 ps,
+20 ps more than the 60 ps that the SDC checks, so SS is covered as long as the SRAM
+pins keep more than 20 ps of hold slack at SS. On the signed-off top (run record
+"dvt_top routing 2") the worst SRAM pins have +114.6 ps of setup at SS and +411.0 ps at
+FF, and +82.8 ps of hold at SS and +8.3 ps at FF, so the SS hold is covered with
+62.8 ps to spare.
+
+A hold factor of 1.6 would have been too costly at FF. In the first routed top (run
+record "dvt_top routing 1") the worst hold was +7.8 ps at FF, at a bank's write
+address. Timed with a hold derate of 1.6 at every corner, that database has 627 SRAM
+pins failing hold at FF. That is why the hold factor is 1.2.
 
 Stage budget
 ------------
@@ -477,7 +506,7 @@ port flops. The constraints of the tile give each side of the crossing 460 ps of
 the 891 ps period, for inputs and outputs alike. The launching tile must then have
 its data at the pin by 891 - 27 - 460 = 404 ps after its mean arrival, and the
 capturing tile accepts it up to 460 ps after its own. The 56 ps between the two
-cover the wire across the 5.24 um channel (about 1 ps) and the amount by which the
+cover the wire across the 5.346 um channel (about 1 ps) and the amount by which the
 launching tile's mean arrival is later than the capturing tile's.
 
 For hold, the outputs have a minimum delay of -25 ps and the inputs one of 10 ps.
@@ -651,26 +680,30 @@ Tile outline
 ------------
 
 The tile is judged on its routed state, with standard cells, taps, clock and repair
-buffers and no fill, over the core area, against 58% utilization. The outline is
-sized from the first synthesis as
+buffers and no fill, over the core area. The target is 58% utilization, with a
+tolerance of one point either way (57% to 59%). The outline is sized from the first
+synthesis as
 
 .. math::
 
    A_\mathrm{core} = \frac{(A_\mathrm{synth} + 0.073\ \mu\mathrm{m}^2 \cdot n_\mathrm{flops}
-                     + A_\mathrm{taps}) \times 1.1}{0.58}
+                     + A_\mathrm{taps}) \times 1.06}{0.58}
 
-The 0.073 um^2 per flop is the swap from ``DFFHQNx1`` to the scan flop, and the
-factor 1.1 covers clock tree and repair growth. The aspect ratio is about 1:2
-(width to height). Sizing to 58% at synthesis would end near 66% to 78% after
-routing. ``flow/dvt_tile/outline.tcl`` applies the formula to the synthesized
-netlist.
+The 0.073 um^2 per flop is the swap from ``DFFHQNx1`` to the scan flop. The factor
+1.06 (``TILE_GROWTH``) covers the clock tree and repair, and is the growth measured on
+the first routed tile, whose 2,460.3 um^2 of synthesized cells with scan swap and taps
+came out as 2,606.3 um^2 of routed cells. That tile had been sized with the plan's
+factor of 1.1 and filled only 55.8% of its core (run record "dvt_tile routing 1").
+The aspect ratio is about 1:2 (width to height). ``flow/dvt_tile/outline.tcl``
+applies the formula to the synthesized netlist.
 
-For the built tile, 17,253 cells of 2,321.8 um^2 with 1,542 flops and about 26 um^2
-of taps give (2,321.8 + 1,542 x 0.073 + 25.9) x 1.1 / 0.58 = 4,665.7 um^2. On the
-site grid that is a core of 48.33 x 96.66 um, and with 1.08 um of margin on each
-side for the outer rails a die of 50.49 x 98.82 um. The plan's 60 x 120 um was an
-estimate for 24,000 cells. The routed tile fills 55.8% of its core (run record
-"dvt_tile routing 1").
+For the built tile, 17,186 cells of 2,312.0 um^2 with 1,542 flops (112.6 um^2 of scan
+swap) and about 868 taps (25.3 um^2) give 2,449.7 x 1.06 / 0.58 = 4,477.1 um^2. On the
+site grid that is a core of 47.358 x 94.770 um (351 rows), and with 1.08 um of margin
+on each side for the outer rails a die of 49.518 x 96.930 um, or 4,799.8 um^2 against
+the goal of at most 4,850 um^2 in the tile's sign-off limits. The plan's 60 x 120 um
+was an estimate for 24,000 cells. The routed tile fills 57.8% of its core (2,593.8 of
+4,488.1 um^2, run record "dvt_tile routing 2").
 
 
 Floorplan
@@ -679,7 +712,7 @@ Floorplan
 Tile
 ----
 
-The tile is 50.49 x 98.82 um, sized by the formula under `Tile outline`_ (the plan's
+The tile is 49.518 x 96.930 um, sized by the formula under `Tile outline`_ (the plan's
 first estimate was 60 x 120 um). The stream bus enters high on the west edge and
 the result bus low, so the intersection pipeline runs down from the stream path to
 the result path. The configuration and scan buses also enter on the west. Every
@@ -694,12 +727,13 @@ Top
 ---
 
 The top's die follows from the tile and SRAM outlines (``flow/dvt_top/plan.tcl``).
-It is 585.8 x 129.6 um, where the plan's first estimate was about 660 x 150 um.
+It is 578.88 x 127.44 um (73,772 um^2, against the goal of at most 74,500 um^2 in the
+top's sign-off limits), where the plan's first estimate was about 660 x 150 um.
 
 ==================  ====================================================================
 Region              Contents
 ==================  ====================================================================
-row of tiles        eight tiles in one row, 5.24 um apart, hard placement blockages in
+row of tiles        eight tiles in one row, 5.346 um apart, hard placement blockages in
                     the channels (rows that narrow get no taps)
 west                the two event buffers, mirrored so that their pins face east, with
                     the parser and scheduler between them and tile 0, and the ``trk_``
@@ -718,25 +752,31 @@ sizes are:
 ==================  =====================================================  ==========
 Part                Derivation                                             um
 ==================  =====================================================  ==========
-tile pitch          50.49 tile + 5 channel, on the 0.432 grid              55.728
+tile pitch          49.518 tile + 5 channel, on the 0.432 grid             54.864
 west region         16.72 event buffer + 30 parser and scheduler           47.088
-row                 7 x 55.728 + 50.49                                     440.586
+row                 7 x 54.864 + 49.518                                    433.566
 east region         5 channel + 4 x 8.36 banks + 2 x 15 gaps + 25 peak     93.744
                     finder
-die width           2.16 + 47.088 + 440.586 + 93.744 (on the grid) + 2.16  585.8
+die width           2.16 + 47.088 + 433.566 + 93.744 (on the grid) + 2.16  578.88
 south strip         20, on the 2.16 grid                                   19.44
-die height          2.16 + 20 + 98.82 + 4.32 rows above the tiles (on the  129.6
+die height          2.16 + 20 + 96.93 + 4.32 rows above the tiles (on the  127.44
                     grid) + 2.16
 ==================  =====================================================  ==========
 
-The channels come out at 55.728 - 50.49 = 5.24 um, and tile k is placed at
-x = 49.248 + 55.728 k, y = 21.6 (lower left, unrotated). Each pair of banks stacks
-to 34.56 + 33.6 = 68.16 um, centred on the result pins of tile 7. Four banks
-stacked would need 134.4 um, more than the 105.8 um of core above the south strip,
-hence the columns of two. Spreading the banks also keeps their 16 mW off one narrow
-strip of the grid. Signals route on M1 to M7. M7 straps join the tiles'
-M6 power pins, every macro gets M5 straps of its own tied up to the grid above, and
-M8 and M9 carry power.
+The core runs from 2.16 to 576.72 um across and from 2.16 to 125.28 um up. The
+channels come out at 54.864 - 49.518 = 5.346 um, and tile k is placed at
+x = 49.248 + 54.864 k, y = 21.6 (lower left, unrotated). The event buffers are placed
+mirrored (MY) at x = 2.16, y = 21.6 and 64.8.
+
+Each column of banks stacks to 34.56 + 33.6 = 68.16 um. The plan centres the stacks on
+the result pins of tile 7, but those pins are low on the tile, so every column stands
+on the base of the tile row, with banks at y = 21.6 and 56.16. The columns are at
+x = 488.16 (MY), 511.92 (R0), 520.28 (MY) and 543.888 (R0), so that the first two and
+the last two face each other across a gap. Four banks stacked would need 134.4 um,
+more than the 103.7 um of core above the south strip, hence the columns of two.
+Spreading the banks also keeps their 16 mW off one narrow strip of the grid. Signals
+route on M1 to M7. M7 straps join the tiles' M6 power pins, every macro gets M5 straps
+of its own tied up to the grid above, and M8 and M9 carry power.
 
 The resets and the ``scan_`` ports are on the south edge too.
 
@@ -761,9 +801,10 @@ AXI4-Lite block and the configuration sender. Uncertainty is 27 ps for setup and
 ``clk`` is distributed as an H-tree of three levels from the pin at the south centre
 to the eight tile clock pins, matched in length, with the west and east regions hung
 from its ends. The plan budgeted 300 ps from the port to a tile pin and 250 ps
-inside a tile, which leaves 45 ps under the 595 ps limit. The routed tile measured
-191 to 217 ps inside at SS (run record "dvt_tile routing 1"), so the top's tree has
-up to 378 ps to a tile pin. The limit lets the tagger balance with the track-jet
+inside a tile, which leaves 45 ps under the 595 ps limit. The routed tile's own
+insertion is 160.5 to 219.2 ps at SS, from its clock pin to its earliest and latest
+flop in its slow view (run record "dvt_tile routing 2"), so the top's tree has up to
+375.8 ps to a tile pin. The limit lets the tagger balance with the track-jet
 finder and the decision logic. The ``clk_axi`` tree stays in the south strip. About
 150 signals cross each channel between tiles (57 stream, 54 result, 21
 configuration and 16 scan), so their setup and hold must close against the skew
@@ -771,6 +812,36 @@ between adjacent tiles, as `Tile port budgets`_ derives.
 
 Clock gates are ``ICGx1`` cells behind ``dvt_clock_gate``, with the test enable on
 ``scan_en``. Synthesis also inserts ``ICGx1`` gates for enable registers.
+
+Balancing the top's tree
+------------------------
+
+The top's own registers and SRAMs are clocked with the tiles' flops, whose arrival is
+taken as the H-tree's arrival at a tile pin plus the middle of the tile's own
+insertion in its slow view. Every register and clock-gate root of ``clk`` is brought
+to that target. Where the slowest register root is later, delay buffers go in front
+of every tile pin until the tiles' flops reach it. The balance step adds one stage
+first to learn its delay, and takes it out again when it overshoots the goal by more
+than the gap it closes. ``clk_axi`` gets the same target, capped below its 420 ps
+limit.
+
+The tree step estimates these arrivals on the placed design, with clock wires of
+25.6 ohm/um and 0.118 fF/um. These values were calibrated on sign-off's SS extraction
+of the first routed top's clock nets, over each net's placement-estimate length, on
+the 33 nets above 8 fF. The platform's M5 values, used before, had put the top's
+registers 62 ps and the tile pins 34 ps later than they came out routed, and the new
+values leave 30 ps and 11 ps. On the present top (run record "dvt_top routing 2") the
+tree step put no delay stage at the tile pins, and the tiles' flops were estimated at
+385.4 ps, which was also the target.
+
+The ECO stage then reads the routed top with the flow's own extraction. It takes out
+delay stages in front of the tile pins while that lowers the skew over all flops of
+``clk``, and it sizes up every driver whose slew is near its limit. Only the resized
+cells may move, and only the nets that the stage changes lose their wires and are
+routed again. If the router stops with DRT-1231 (a pin without an access point) on a
+net that no change touched, the stage names the pin and its net in its report and
+routes that net again as well. On the present top the stage found 65.2 ps of skew and
+had nothing to change.
 
 
 Power grid and IR drop
@@ -781,16 +852,17 @@ two levels add, the budget is split into 0.3% inside a tile and 1.7% in the top.
 Each SRAM is taken at 2 mW, its full-rate power. The analysis feeds the grid at bump
 sites every 50 um on each rail, each modelled as its pad footprint on the M9
 straps. This is an assumption about the chip's bump plan, which the Mahanadi-DVT
-integration notes state. The routed tile, fed at its M6 pins, has 0.17% on VDD and
-0.16% on VSS (run record "dvt_tile routing 1"). The top has not been analysed yet.
+integration notes state. The routed tile, fed at its M6 pins, has 0.14% on VDD (run
+record "dvt_tile routing 2"). The first routed top had 1.53% on VDD and 1.50% on VSS,
+worst over the bank columns (run record "dvt_top routing 1").
 
 
 Threshold voltage
 =================
 
 Flops, the clock tree and most logic use LVT cells. SLVT cells are used only where
-LVT cannot close timing, on at most 28% of the cells of each level. The routed tile
-has 18.8% (run record "dvt_tile routing 1").
+LVT cannot close timing, on at most 28% of the cells of each level. The first routed
+tile had 18.8% (run record "dvt_tile routing 1").
 
 
 Modes and scan
@@ -988,7 +1060,7 @@ partial-product rows of ``dvt_pair_products``, ``dvt_distance`` and
 ``dvt_reciprocal``). The seed table is now a packed constant, and each row array is
 copied element by element. The logic is unchanged, which sign-off's equivalence check
 shows between the new RTL and both levels' netlists, and the tile was taken through
-routing and sign-off again on it.
+routing and sign-off again on it (run record "dvt_tile routing 2").
 
 Coverage runs in CI with the mutants (``make mutants``). The twelve bench runs together
 reach all but three points of the RTL's lines and branches, which is above the 90%
