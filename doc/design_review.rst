@@ -10,7 +10,7 @@ to C6 those of a second review of the refined design. Rows V1 to V5 come from th
 reset sweeps and the mutant run on the frozen RTL. Each row gives the fix that
 the specification now holds, the testbench run (``test=NAME``), sign-off check or
 flow run that covers it, and its status. The status is that of the sign-offs of both
-levels (run records "dvt_tile routing 1" and "dvt_top routing 1"), which ran every
+levels (run records "dvt_tile routing 2" and "dvt_top routing 2"), which ran every
 testbench run on the RTL and on the netlists, and passed. A later change to the
 architecture gets the same review.
 

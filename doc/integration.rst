@@ -8,11 +8,9 @@ SRAM macros, and it runs at 1.122 GHz. Its ports, registers and behaviour are
 specified in the Mahanadi-DVT interface, and its design in the Mahanadi-DVT
 specification. These notes cover what the chip must provide and what it gets.
 
-The tile is signed off (run record "dvt_tile routing 2"). The top was signed off with
-the previous tile (run record "dvt_top routing 1"), and its database with the present
-tile is recorded in run record "dvt_top routing 2". Figures marked as measured come
-from those runs and from the project's own checks on the same databases, and each
-names its run.
+Both levels are signed off at the specification's outline (run records "dvt_tile
+routing 2" and "dvt_top routing 2"). Figures marked as measured come from those runs
+and from the project's own checks on the same databases, and each names its run.
 
 
 Hand-off views
@@ -55,10 +53,11 @@ as sign-off does, and writes them out again with their comments and groups, with
 clock reference of every port budget written as numbers (see `Clock reference`_).
 Since that reference differs between corners, each mode has one file per corner,
 which is read with the Liberty files of the same corner. Read with the level's
-netlist, SPEF and Liberty files alone, they give sign-off's port slacks: on the
-signed-off databases every endpoint whose worst path starts or ends at a port came
-out within 0.001 ps of sign-off's figure, for both levels, both modes and all three
-corners.
+netlist, SPEF and Liberty files alone, they give sign-off's port slacks. That was
+checked once, on the databases of run records "dvt_tile routing 1" and "dvt_top
+routing 1": every endpoint whose worst path starts or ends at a port came out within
+0.001 ps of sign-off's figure, for both levels, both modes and all three corners. It
+was not repeated on the present databases, whose SDC files come from the same script.
 
 In the shift mode OpenSTA passes no rising edge through the kit's clock gates
 (``ICGx*_ASAP7_75t_*``) with the Liberty files as shipped, because SE is held at 1
@@ -66,6 +65,17 @@ and the condition ``when : "(ENA) + (!ENA * SE)"`` on the falling CLK to GCLK ar
 disables the arc, so every gated register goes unclocked. Sign-off and the SDC
 generator remove that condition in a copy of the SEQ libraries, and a chip-level
 run in the shift mode must do the same.
+
+The views have these limits. The SRAMs inside the top have a typical Liberty view only,
+so the top's own Liberty views carry timing through them with the margins of the
+specification's "SRAM timing margin", and no more. The tile's views are never better
+than flat timing by more than 3 ps and are up to 66.6 ps worse on the channels' setup
+at SS (`Tile timing views`_). Sign-off's DRC deck ran on a sample of windows of each
+GDS (151 of the top's 754), and the kit has no antenna rules. The power figures
+(6.5 mW a tile, 135.6 mW for the top with each tile counted at its own figure) come
+from the testbench's workload run at TT without cell delays, so glitch power is left
+out, and the SRAMs count with what their typical Liberty states. They are not a worst
+case.
 
 ``flow/handoff/pin_order.tcl`` writes each level's pin order from its final database.
 It lists the pins of every edge with their direction, layer, offset from the edge's
@@ -103,8 +113,9 @@ other. The Mahanadi-DVT specification derives these budgets in its section "Tile
 port budgets". Inside the routed tile the clock reaches its flops 160.5 to 219.2 ps
 after the clock pin at SS in the tile's slow view. Sign-off, with the SDC's driving
 cell, measures a mean arrival of 205.3 ps and a skew of 35.4 ps at SS (run record
-"dvt_tile routing 2"). In the first routed top the eight tile pins were reached within
-6 ps of each other (170.5 to 176.4 ps at SS, run record "dvt_top routing 1").
+"dvt_tile routing 2"). In the signed-off top the eight tile pins are reached within
+6.2 ps of each other (170.3 to 176.5 ps at SS with sign-off's parasitics, ``make
+check-clock``, run record "dvt_top routing 2").
 ``make check-flat-timing`` times the two levels together from their netlists and
 parasitics.
 
@@ -147,31 +158,43 @@ timing, or when a pin that flat timing times has no arc in the view. The views m
 read worse, and they do where the slew range or the clock's range is wide of the
 top's real slews.
 
-On the previous tile and top databases (run records "dvt_tile routing 1" and
-"dvt_top routing 1"), in the functional mode:
+On the signed-off databases (run records "dvt_tile routing 2" and "dvt_top routing
+2"), every group passes at the slow and fast corners in both modes. In the functional
+mode:
 
-====================================  ======  =====  ==========  ===========
-Group and check                       Corner  Flat   Old views   Fixed views
-====================================  ======  =====  ==========  ===========
-top to ``u_tile_0``, setup            SS      114.8  187.0       108.3
-top to ``u_tile_0``, hold             FF      48.9   51.6        37.3
-``u_tile_0`` to ``u_tile_1``, setup   SS      411.6  434.1       344.3
-``u_tile_1`` to ``u_tile_2``, hold    FF      38.3   57.3        31.2
-``u_tile_7`` to top, setup            SS      474.0  479.8       468.6
-``u_tile_7`` to top, hold             FF      16.1   23.6        14.7
-====================================  ======  =====  ==========  ===========
+====================================  ======  =====  =====  =================
+Group and check                       Corner  Flat   Views  Views minus flat
+====================================  ======  =====  =====  =================
+top to ``u_tile_0``, setup            SS      230.3  193.5  -36.8
+top to ``u_tile_0``, hold             SS      102.2  82.4   -19.7
+top to ``u_tile_0``, setup            FF      495.7  482.2  -13.4
+top to ``u_tile_0``, hold             FF      28.2   17.4   -10.8
+channels, setup                       SS      379.2  312.6  -66.6
+channels, hold                        SS      121.0  106.5  -14.6
+channels, setup                       FF      622.9  580.3  -42.6
+channels, hold                        FF      40.3   32.1   -8.2
+``u_tile_7`` to top, setup            SS      428.5  422.9  -5.6
+``u_tile_7`` to top, hold             SS      108.3  104.9  -3.4
+``u_tile_7`` to top, setup            FF      642.2  637.9  -4.3
+``u_tile_7`` to top, hold             FF      42.9   41.6   -1.2
+====================================  ======  =====  =====  =================
 
-All figures are worst slacks in ps. The old views are those that the top was signed
-off with, and the fixed ones are written by the present script from the same tile
-database. The old views read every channel, the top's paths into tile 0 and tile 7's
-paths into the top 4.8 to 72.2 ps better than flat timing in at least one corner and
-mode. The largest, top to tile 0 setup
-at SS, was 61 ps of input slew (the top drives ``cfg_in_data[2]`` with a 297 ps
-edge, which the model had taken as ideal) and 15 ps of the missing derates, less
-3 ps from the ideal clock edge. With the fixed views every group in both modes and
-both corners reads between 1.4 and 67 ps worse than flat timing. The largest
-pessimism is on the channels' setup at SS, where the 320 ps slew range costs
-about 67 ps against at least 399 ps of flat slack.
+All figures are worst slacks in ps, and the channel rows give the worst of the seven
+channels (each channel's difference is within 0.1 ps of the one given). No group reads
+better through the views than flat. The nearest is tile 7's hold into the top at FF,
+1.2 ps worse, and the largest pessimism is on the channels' setup at SS, 66.6 ps,
+where every setup arc is written at the 320 ps slew limit. In the shift mode the setup
+differences are the same within 0.1 ps, and hold reads 7.8 to 44.3 ps worse than
+flat timing.
+
+The script's three measures came from the first databases (run records "dvt_tile
+routing 1" and "dvt_top routing 1"). There, the views of ``write_timing_model`` alone,
+with which that top was signed off, read every channel, the top's paths into tile 0
+and tile 7's paths into the top 4.8 to 72.2 ps better than flat timing in at least one
+corner and mode. The largest, top to tile 0 setup at SS (flat 114.8 ps, views
+187.0 ps), was 61 ps of input slew (the top drives ``cfg_in_data[2]`` with a 297 ps
+edge, which the model had taken as ideal) and 15 ps of the missing derates, less 3 ps
+from the ideal clock edge.
 
 
 Power and IR drop
@@ -185,9 +208,9 @@ per rail is shared between the levels, because their drops add.
 =========================  ======================================================
 Item                       Value
 =========================  ======================================================
-limit inside a tile        0.3% per rail (routed tile: 0.14% VDD)
-limit in the top           1.7% per rail (first routed top: 1.53% VDD, 1.50%
-                           VSS, worst over the bank columns at the east edge)
+limit inside a tile        0.3% per rail (routed tile: 0.14% VDD, 0.13% VSS)
+limit in the top           1.7% per rail (routed top: 1.35% VDD, 1.42% VSS,
+                           worst at ``clk_sram_3`` near the east edge)
 SRAM power for the drop    2 mW each, full rate, ten macros
 feed points                bumps every 50 um on each rail in three rows, each a
                            16 um pad modelled as five points along one M9 strap
@@ -196,7 +219,7 @@ feed points                bumps every 50 um on each rail in three rows, each a
 =========================  ======================================================
 
 The routed figures are those of run records "dvt_tile routing 2" and "dvt_top routing
-1". The bump pitch and footprint are an assumption of this design, which the chip's
+2". The bump pitch and footprint are an assumption of this design, which the chip's
 bump plan and package must meet. A coarser bump pitch over the block, or feeds that
 reach the M9 straps through a narrower footprint, will raise the drop above the
 top's share, and the static analysis must then be repeated with the chip's own feed
@@ -221,13 +244,14 @@ two are timed as synchronous clocks, and transfers between them are single-cycle
 paths, so the chip must deliver them from one source with matched latency. The
 insertion limits let the chip balance the tagger with the track-jet finder and the
 decision logic, and skew over each clock's flops is at most 100 ps. Measured on the
-first routed top with sign-off's parasitics (``make check-clock``, run record
-"dvt_top routing 1"), ``clk`` reaches its 15,122 flops, the tiles' included, in 338 to
-403 ps at SS (skew 65 ps) and 210 to 249 ps at FF (skew 39 ps), and ``clk_axi`` its
-119 flops in 338 to 353 ps at SS (skew 15 ps). The Mahanadi-DVT specification describes how the top's tree is
-balanced to the tiles and what the ECO stage may change, in its section "Balancing
-the top's tree". Both clock pins are on the south edge. In shift mode both pins run
-at 200 MHz with rising edges aligned.
+signed-off top with sign-off's parasitics (``make check-clock``, run record "dvt_top
+routing 2"), ``clk`` reaches its 15,122 flops, the tiles' included, in 330.2 to
+407.0 ps at SS (skew 76.8 ps) and 201.0 to 253.0 ps at FF (skew 52.0 ps), and
+``clk_axi`` its 119 flops in 352.0 to 362.2 ps at SS (skew 10.2 ps). The
+Mahanadi-DVT specification describes how the top's tree is balanced to the tiles and
+what the ECO stage may change, in its section "Balancing the top's tree". Both clock
+pins are on the south edge. In shift mode both pins run at 200 MHz with rising edges
+aligned.
 
 
 Port timing
@@ -264,25 +288,22 @@ that mean, using its early arrival for minimum delays and its late arrival for
 maximum delays. The hand-off SDC files give the figures of the databases that they
 are written from and add them to the budgets, so an input delay there is the budget
 plus the arrival and an output delay the budget minus it. The figures are the same in
-both modes. On the databases of run records "dvt_tile routing 1" and "dvt_top routing
-1" they were:
+both modes. On the signed-off databases (run records "dvt_tile routing 2" and
+"dvt_top routing 2") they are:
 
 =======  ============  ===========  =========  ==========  =========
 Corner   Level         Clock        Mean (ps)  Early (ps)  Late (ps)
 =======  ============  ===========  =========  ==========  =========
-slow     ``dvt_top``   ``clk``      353.1      328.7       377.6
-slow     ``dvt_top``   ``clk_axi``  337.1      313.2       359.6
-slow     ``dvt_tile``  ``clk``      202.6      182.8       222.5
-typical  ``dvt_top``   ``clk``      268.4      250.5       286.4
-typical  ``dvt_top``   ``clk_axi``  245.3      228.9       261.8
-typical  ``dvt_tile``  ``clk``      150.2      136.3       164.1
-fast     ``dvt_top``   ``clk``      219.4      204.9       233.9
-fast     ``dvt_top``   ``clk_axi``  191.4      179.1       203.8
-fast     ``dvt_tile``  ``clk``      121.7      110.2       133.3
+slow     ``dvt_top``   ``clk``      341.0      316.7       365.3
+slow     ``dvt_top``   ``clk_axi``  351.4      327.2       375.3
+slow     ``dvt_tile``  ``clk``      205.3      185.8       224.7
+typical  ``dvt_top``   ``clk``      259.9      242.6       277.3
+typical  ``dvt_top``   ``clk_axi``  255.7      238.8       272.8
+typical  ``dvt_tile``  ``clk``      152.0      138.0       166.0
+fast     ``dvt_top``   ``clk``      212.9      198.4       227.4
+fast     ``dvt_top``   ``clk_axi``  199.6      186.7       212.3
+fast     ``dvt_tile``  ``clk``      123.1      112.4       133.8
 =======  ============  ===========  =========  ==========  =========
-
-The present tile's mean arrival at the slow corner is 205.3 ps (run record "dvt_tile
-routing 2").
 
 With the edge at the block's clock pin as time zero, the chip must hold the
 following at each port. The figures are remeasured, and the SDC files rewritten,
@@ -290,15 +311,15 @@ whenever the block's clock tree or parasitics change.
 
 * An input with budget B and minimum Bmin must settle at the pin by B plus the late
   arrival, and must not change before Bmin plus the early arrival. A ``trk_`` word,
-  for example, must be at the pin by 400 + 377.6 = 777.6 ps at the slow corner and
-  must hold until 0 + 204.9 = 204.9 ps at the fast corner.
+  for example, must be at the pin by 400 + 365.3 = 765.3 ps at the slow corner and
+  must hold until 0 + 198.4 = 198.4 ps at the fast corner.
 * For an output with budget B and minimum Bmin, the chip's path from the pin to its
   capturing register, setup time included, may take at most B minus the late
   arrival, plus the arrival of the chip's own clock at that register. With the hold
   time taken off, the same path must take at least Bmin minus the early arrival,
   plus that clock arrival. For ``tag_`` at the slow corner this leaves
-  360 - 377.6 = -17.6 ps, so a capturing register clocked 353 ps after the edge,
-  as the block's own are on average, has 335 ps for the wire and its setup.
+  360 - 365.3 = -5.3 ps, so a capturing register clocked 341 ps after the edge,
+  as the block's own are on average, has 336 ps for the wire and its setup.
 * A tile's bus and scan ports count from the tile's own figures, so the top's
   clock tree must keep the mean arrivals of adjacent tiles within 23 ps of each
   other (see `The tile as a hardened block`_).

@@ -586,7 +586,7 @@ the same driver as the functional ports, and ``scan_out`` with the same 10 fF lo
 ``scan_en`` and ``scan_mode`` are held at 0 in functional mode and at 1 in shift mode,
 so they need no budget.
 
-On the routed top with sign-off's parasitics (run record "dvt_top routing 1"), the
+On the signed-off top with sign-off's parasitics (run record "dvt_top routing 2"), the
 worst paths through each group of ports have these slacks. Setup is worst at SS and
 hold at FF, and hold is the same in both modes.
 
@@ -594,16 +594,16 @@ hold at FF, and hold is the same in both modes.
 Ports                                  Setup, func,    Setup, shift,    Hold, FF (ps)
                                        SS (ps)         SS (ps)
 =====================================  ==============  ===============  ==============
-``trk_`` inputs                        196.2           2,705.2          19.1
-``tag_`` outputs                       284.7           2,753.7          44.1
-``s_axi_`` inputs                      238.5           2,346.5          14.3
-``s_axi_`` outputs                     677.0           2,785.0          51.8
-``scan_in[15:0]``                      259.9           2,724.9          16.2
-``scan_out[15:0]``                     110.1           2,575.1          87.4
-``scan_in[16]``                        832.0           2,762.0          25.2
-``scan_out[16]``                       878.8           2,808.8          65.6
-``rst_n``, against its bound           464.5           2,934.3          (no check)
-``s_axi_aresetn``, against its bound   1,374.1         3,216.3          (no check)
+``trk_`` inputs                        193.7           2,702.7          15.8
+``tag_`` outputs                       247.7           2,716.7          55.0
+``s_axi_`` inputs                      224.8           2,332.8          14.5
+``s_axi_`` outputs                     691.2           2,799.2          43.8
+``scan_in[15:0]``                      300.5           2,765.5          10.0
+``scan_out[15:0]``                     146.8           2,611.8          97.1
+``scan_in[16]``                        835.3           2,765.3          20.9
+``scan_out[16]``                       872.9           2,802.9          73.1
+``rst_n``, against its bound           478.0           2,945.0          (no check)
+``s_axi_aresetn``, against its bound   1,360.2         3,313.7          (no check)
 =====================================  ==============  ===============  ==============
 
 Result-bus alignment
@@ -852,17 +852,20 @@ two levels add, the budget is split into 0.3% inside a tile and 1.7% in the top.
 Each SRAM is taken at 2 mW, its full-rate power. The analysis feeds the grid at bump
 sites every 50 um on each rail, each modelled as its pad footprint on the M9
 straps. This is an assumption about the chip's bump plan, which the Mahanadi-DVT
-integration notes state. The routed tile, fed at its M6 pins, has 0.14% on VDD (run
-record "dvt_tile routing 2"). The first routed top had 1.53% on VDD and 1.50% on VSS,
-worst over the bank columns (run record "dvt_top routing 1").
+integration notes state. The routed tile, fed at its M6 pins, has 0.14% on VDD and
+0.13% on VSS (run record "dvt_tile routing 2"). The top has 1.35% on VDD and 1.42% on
+VSS, worst at ``clk_sram_3`` near the east edge (run record "dvt_top routing 2"). The
+first routed top had 1.53% and 1.50% (run record "dvt_top routing 1").
 
 
 Threshold voltage
 =================
 
 Flops, the clock tree and most logic use LVT cells. SLVT cells are used only where
-LVT cannot close timing, on at most 28% of the cells of each level. The first routed
-tile had 18.8% (run record "dvt_tile routing 1").
+LVT cannot close timing, on at most 28% of the cells of each level. The signed-off
+tile has 22.2% SLVT cells and the top 5.1% of its own (``make check-vt``, run records
+"dvt_tile routing 2" and "dvt_top routing 2"). The first routed tile had 18.8% (run
+record "dvt_tile routing 1").
 
 
 Modes and scan
@@ -1037,8 +1040,9 @@ the specified one.
      - 461 + 2 for the parser and the hand-over, against 504
      - 463
 
-The measured figures are those of the testbench runs made with the tile's sign-off
-(run record "dvt_tile routing 1" and the table of runs). The workload run prints
+The measured figures are those of the testbench runs made with the sign-off of each
+level (run records "dvt_tile routing 2" and "dvt_top routing 2", and the table of
+runs), which gave the same counts as the first sign-offs. The workload run prints
 ``FIGURE event_cycles N`` and the latency run prints ``FIGURE jet_latency_cycles N``.
 A latency run must send its jet after the zero sweep and the map resend have
 finished, or it measures the wait for them.
@@ -1046,10 +1050,10 @@ finished, or it measures the wait for them.
 RTL freeze
 ==========
 
-The RTL (``rtl/``, with the SRAM model in ``sim/``) is frozen at commit 34203c1, the
-last commit that changed it. Both levels were taken from that RTL to routed databases
-and GDS, and both gave SIGNOFF PASS on it (run records "dvt_tile routing 1" and
-"dvt_top routing 1"). From the freeze on, an RTL change needs a reason from a report, a
+The RTL (``rtl/``, with the SRAM model in ``sim/``) was frozen at commit 34203c1. Both
+levels were first taken from that RTL to routed databases and GDS, and both gave
+SIGNOFF PASS on it (run records "dvt_tile routing 1" and "dvt_top routing 1"). From
+the freeze on, an RTL change needs a reason from a report, a
 review finding or a failing test, which its commit message names, and is followed by
 the bench, the mutants and coverage and a new sign-off of every level it touches.
 
@@ -1059,8 +1063,11 @@ to elaborate in Icarus, which reads neither a function that returns an unpacked 
 partial-product rows of ``dvt_pair_products``, ``dvt_distance`` and
 ``dvt_reciprocal``). The seed table is now a packed constant, and each row array is
 copied element by element. The logic is unchanged, which sign-off's equivalence check
-shows between the new RTL and both levels' netlists, and the tile was taken through
-routing and sign-off again on it (run record "dvt_tile routing 2").
+shows between the new RTL and both levels' netlists. The signed-off databases are
+built from the RTL of commit fe15cf6, the last commit that changed it. Both levels
+were taken through routing and sign-off again on it at the outline of `Tile
+outline`_, and both gave SIGNOFF PASS (run records "dvt_tile routing 2" and "dvt_top
+routing 2").
 
 Coverage runs in CI with the mutants (``make mutants``). The twelve bench runs together
 reach all but three points of the RTL's lines and branches, which is above the 90%

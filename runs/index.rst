@@ -78,3 +78,23 @@ area of the level's own logic.
      - 0 (beyond stock-block rules)
      - as route 1 of each level
      - make_signoff_1.rst
+   * - route 2
+     - dvt_tile
+     - final GDS at 57.8% utilization, 4,799.8 um2 die, SIGNOFF PASS
+     - +30.3
+     - 0
+     - +13.0 (FF), +28.8 (SS)
+     - 0
+     - 0 (beyond stock-block rules)
+     - 2,568.2 (routed cells)
+     - dvt_tile_route_2.rst
+   * - route 2
+     - dvt_top
+     - final GDS, 73,772 um2 die, ECO with nothing to change, SIGNOFF PASS
+     - +29.2
+     - 0
+     - +8.3 (FF), +16.3 (SS)
+     - 0
+     - 0 (beyond stock-block rules)
+     - 2,615.9 (routed cells of the top's own)
+     - dvt_top_route_2.rst
