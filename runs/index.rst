@@ -98,3 +98,13 @@ area of the level's own logic.
      - 0 (beyond stock-block rules)
      - 2,615.9 (routed cells of the top's own)
      - dvt_top_route_2.rst
+   * - make signoff 2
+     - both
+     - clean checkout to GDS, hand-off, both sign-offs, own checks
+     - +30.3 / +29.2
+     - 0
+     - +13.0 / +8.3 (FF)
+     - 0
+     - 0 (beyond stock-block rules)
+     - as route 2 of each level
+     - make_signoff_2.rst

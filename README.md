@@ -9,80 +9,92 @@ under a top (`dvt_top`) with two event buffers and eight histogram banks.
 
 ![dvt_top, routed](runs/dvt_top.png)
 
-Both levels give **SIGNOFF PASS** from the installed `signoff` command (version 1.6d),
-also when rebuilt by `make signoff` from a clean checkout, and the project's own checks
-pass (`make check-own`). The figures below come from the
-runs named in the table; "Status" gives their commits. With the release bars
-(`signoff run --release`) both levels pass as well.
+Release 1.0 (doc/release.rst). Both levels give **SIGNOFF PASS** from the installed
+`signoff` command (version 1.6d) at the specification's outline, also with the release
+bars (`signoff run --release`), and the project's own checks pass (`make check-own`).
+The figures below come from the databases built on commit 4d6cc49 (the tile's sign-off
+recorded in commit 69813be, the top's in commit 457f144), rebuilt identically from a
+clean checkout, and from the runs named in the table.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 0.891 ns (1.122 GHz) | tile +50.7 ps, top +19.0 ps setup at SS, routed, sign-off's extraction | dvt_tile route 1, dvt_top route 1 |
-| hold at every corner | >= 0 | tile +11.0 ps at FF; top +7.8 ps at FF, +32.1 ps at SS | the same |
-| across the hierarchy | every channel and boundary | flat timing of both netlists: channels >= 399.3 ps setup at SS and >= 38.3 ps hold at FF; top to tile 0 114.8 ps setup, tile 7 to top 16.1 ps hold at FF | check-flat-timing, dvt_top route 1 |
+| core clock at SS, 0.63 V, 100 C | 0.891 ns (1.122 GHz) | tile +30.3 ps, top +29.2 ps setup at SS, routed, sign-off's extraction | dvt_tile routing 2, dvt_top routing 2 |
+| hold at every corner | >= 0 | tile +13.0 ps at FF, +28.8 ps at SS; top +8.3 ps at FF, +16.3 ps at SS | the same |
+| across the hierarchy | every channel and boundary | flat timing of both netlists: channels >= 379.2 ps setup at SS and >= 40.3 ps hold at FF; top to tile 0 230.3 ps setup at SS and 28.2 ps hold at FF; tile 7 to top 428.5 ps setup at SS and 42.9 ps hold at FF | check-flat-timing, dvt_top routing 2 |
+| tile views against flat timing | (the hand-off's) | no group reads more than 3 ps better than flat timing at SS and FF in both modes (none reads better at all), largest pessimism 66.6 ps on the channels' setup at SS | check-view-timing, dvt_top routing 2 |
 | uncertainty | setup 27 ps, hold 8 ps | in every SDC; sign-off sdc passes at both levels | both sign-offs |
-| port budgets | trk_ 400 ps in, tag_ 360 ps out, s_axi_ 890 ps each way | met; output setup +110.1 ps, output hold +44.1 ps at the top | dvt_top route 1 |
-| core insertion delay | <= 595 ps to any flop, tiles included | 338.2 to 403.3 ps at SS, 210.1 to 248.8 ps at FF over 15,122 flops | check-clock, dvt_top route 1 |
-| clk_axi insertion | <= 420 ps | 337.8 to 352.7 ps at SS | the same |
-| skew | <= 100 ps per clock | clk 65.1 ps at SS, 38.6 ps at FF; clk_axi 14.8 ps at SS; tile alone 26.7 ps | the same |
-| tile utilization, aspect, channels | 58%, about 1:2, <= 10 um | 55.8%, 50.49 x 98.82 um (1:1.96), channels 5.24 um | check-utilization |
-| SLVT share per level | <= 28% of cells | tile 18.8%, top 4.9% | check-vt |
+| port budgets | trk_ 400 ps in, tag_ 360 ps out, s_axi_ 890 ps each way | met: setup at SS trk_ +193.7, tag_ +247.7, s_axi_ +224.8 in and +691.2 out; hold at FF +15.8, +55.0, +14.5 and +43.8 ps | dvt_top routing 2 |
+| SRAM check margin | setup x1.5, hold x1.2 (specification, "SRAM timing margin") | SRAM pins: setup +114.6 ps at SS, hold +8.3 ps at FF and +82.8 ps at SS | dvt_top routing 2 |
+| core insertion delay | <= 595 ps to any flop, tiles included | 330.2 to 407.0 ps at SS, 201.0 to 253.0 ps at FF over 15,122 flops | check-clock, dvt_top routing 2 |
+| clk_axi insertion | <= 420 ps | 352.0 to 362.2 ps at SS | the same |
+| skew | <= 100 ps per clock | clk 76.8 ps at SS, 52.0 ps at FF; clk_axi 10.2 ps at SS; tile alone 32.2 ps | the same |
+| tile utilization, aspect | 58%, about 1:2 | 57.8% (checked as 58% within one point), 49.52 x 96.93 um (1:1.96) | check-utilization, dvt_tile routing 2 |
+| die area | tile <= 4,850 um2, top <= 74,500 um2 (goals of the locked limits) | tile 4,799.8 um2, top 73,772 um2 (578.88 x 127.44 um) | both sign-offs (goals) |
+| channels | <= 10 um | 5.35 um | check-utilization |
+| SLVT share per level | <= 28% of cells | tile 22.2%, top 5.1% | check-vt |
 | routing layers | tile M1-M5, top M1-M7, M8-M9 power | as specified; sign-off routing passes at both levels | both sign-offs |
-| static IR drop | <= 2% per rail (tile 0.3%, top 1.7%) | tile 0.17% VDD, 0.16% VSS; top 1.53% VDD, 1.50% VSS | both sign-offs |
-| power | (none) | top 136.0 mW on test=workload at TT, each tile counted at 6.5 mW | dvt_top route 1 |
+| static IR drop | <= 2% per rail (tile 0.3%, top 1.7%) | tile 0.14% VDD, 0.13% VSS; top 1.35% VDD, 1.42% VSS | both sign-offs |
+| power | (none) | top 135.6 mW on test=workload at TT, tiles included | dvt_top routing 2 |
 | per-jet latency | <= 96 cycles | 58 cycles from the event-end word (56 from the first buffer read) | bench, test=latency |
 | full event | <= 504 cycles | 463 cycles for 16 jets of 16 tracks (JETS = 16) | bench, test=workload |
 | scan | 17 chains, shift at 200 MHz | 17 chains of 119 to 951 stages shift through the final netlists | check-scan |
-| coverage | 90% of lines and branches | all but 3 points, no exclusion; in CI | coverage, `make mutants` |
-| size | about 209,000 placed cells, 10 SRAMs | tile 18,454 cells routed (x 8) and the top's own 18,878, about 166,500 in all; 2 + 8 SRAMs | dvt_tile route 1, dvt_top route 1 |
+| coverage | 90% of lines and branches | lines 99.5%, branches 98.8%, no exclusion; in CI | coverage, `make mutants` |
+| size | about 209,000 placed cells, 10 SRAMs | tile 18,373 placed cells (x 8) and the top's own 19,125, about 166,100 in all; 2 + 8 SRAMs | dvt_tile routing 2, dvt_top routing 2 |
 
 ## Status
 
-The tile's figures come from commit f0d2a5a (run record "dvt_tile routing 1"), the
-top's from the database built by commits 0ae0a9a and 0c432df and recorded in commit
-2092477 (run record "dvt_top routing 1"), and the own checks from the same databases.
-The RTL is frozen at commit 34203c1 (the specification's section "RTL freeze"). Closed:
+The RTL is frozen (the specification's section "RTL freeze"); its one change since the
+freeze, at commit fe15cf6, rewrote two constructs that Icarus could not read. Closed:
 
-- Specification, interface, integration notes and the review table in doc/, with every
-  finding of the plan's review and the six cases of the second review, each with its
-  test or run and its status.
+- Specification, interface, integration notes, release notes and the review table in
+  doc/, with every finding of the plan's review, the six cases of the second review and
+  the reset and mutant rows, each with its test or run and its status.
 - The bit-exact reference model (model/) and the RTL of both levels at full size. JETS is
   16, the value whose first synthesis came nearest the top's planned size.
 - The testbench: twelve runs pass on the RTL and, in gate simulation, on the synthesized
-  and the final netlists; mutants 29 of 30 and 17 of 20 in control logic; coverage passes
-  and runs in CI.
-- Both levels routed to GDS at full size, with scan stitched, the top's matched H-tree
-  and an ECO stage on the routed top (`flow/dvt_top/eco.tcl`); both give SIGNOFF PASS,
-  in both modes, and every own check passes.
-- `make handoff` writes the hand-off views of both levels (GDS, LEF, Liberty per corner,
-  netlist, SPEF, SDC) to build/handoff/.
-- `make signoff` from a clean checkout rebuilt both levels to the same databases in 170
-  minutes; the tile gave SIGNOFF PASS, the top failed only its record item (the checkout
-  predated the commit that recorded its figures), and the top's sign-off run again on
-  commit 7e2a39a gave SIGNOFF PASS with every figure equal to the record; the own checks
-  passed (run record "make signoff 1").
+  and the final netlists. The reset runs sweep a minimum-length reset over every cycle of
+  a register write and of a status and counter read, and check the first `trk_` word
+  taken after `rst_n` rises on both sides. Mutants: 30 of 30, and 17 of 20 in control
+  logic.
+- Both levels routed to GDS at the specification's outline with scan stitched. The top's
+  tree step meets insertion and skew by itself; the ECO stage had nothing to change.
+  Both give SIGNOFF PASS in both modes, with the die-area goals met.
+- The four-state simulation runs on the RTL and on the synthesized netlists of both
+  levels.
+- `make handoff` writes the hand-off of both levels: GDS, netlist and SPEF in
+  build/handoff/, and the text views (LEF, Liberty at three corners, standalone SDC by
+  mode and corner, pin order) also committed in handoff/, which sign-off compares with
+  each build. The tile's views read no boundary path better than flat timing, and
+  `make check-own` checks that.
+- Each own check has a planted fault in the top's sign-off configuration, and sign-off's
+  faults item sees each one fail (8 of 8).
+- `make signoff` from a clean checkout rebuilt both levels to the same databases in 147
+  minutes, and the own checks passed. Its tile sign-off failed one item, because the
+  tile views' first line named an absolute path; after the fix (commit 13c01f1) both
+  levels gave SIGNOFF PASS in that checkout (run record "make signoff 2").
 - CI (`make ci`, about 22 minutes) passes from a clean clone.
 
 Open and weaknesses:
 
-- The four-state simulation runs on the synthesized netlists (and passes there), not on
-  the RTL, because Icarus 13 rejects parts of the tile RTL (a function returning an
-  unpacked array, unpacked array slices on ports): signoff/pending.
-- Four mutants survive, judged unobservable at the ports: a valid bit in the tile's
-  anchor capture, the tile's own reset in tiles 0 and 5 (the top resends the map and
-  sweeps the banks after every core reset), and the event-number latch.
-- The tile's Liberty views read the boundary paths 7 to 72 ps better than flat timing
-  (the views carry the tile SDC's derates, and the top derates them again, yet they are
-  not pessimistic). Flat timing passes at every boundary and is the reference there.
-- Timing through the SRAMs rests on their typical-only Liberty, derated 10%, and is an
-  estimate; so is their power (2 mW each for the IR drop).
-- Sign-off's DRC deck runs on a sample of windows (154 of the top's 767; a second draw,
-  `--seed 2`, passes too), and the kit has no antenna rules; the router's own antenna
-  check found no violation.
-- The top's tree step balances on placement estimates, which came out about 40 ps
-  slower than routed; the ECO stage corrects that on the routed database.
+- Three control mutants survive and one is set aside; doc/design_review.rst (rows V2
+  to V5) argues for each that no sequence at the ports tells it apart.
+- Timing through the SRAMs rests on their typical-only Liberty with the margins of the
+  specification's "SRAM timing margin", and is an estimate; so is their power (2 mW
+  each for the IR drop).
+- Sign-off's DRC deck runs on a sample of windows (151 of the top's 754), and the kit
+  has no antenna rules; the router's own antenna check found no violation.
+- The tile's views are up to 66.6 ps pessimistic on the channels at SS, because
+  their setup arcs are written at the data slew limit.
+- The top's hold margin is +8.3 ps at FF, at a bank SRAM's read address.
+- The top's clock wire estimate is calibrated on one routed top and still reads the
+  registers about 30 ps late at placement. The ECO stage's rerouting of changed nets met
+  DRT-1231 on an untouched net in a trial on the first top, and its retry was not run to
+  the end (run record "dvt_top routing 2").
+- The own clock check, when no extraction is newer than the database, extracts its own
+  parasitics, which put the tile clock pins about 70 ps early on one database. Every
+  recorded figure uses sign-off's extraction.
 
 ## Using the repository
 
@@ -100,7 +112,8 @@ created by the Makefile, and may be a link to a folder elsewhere.
 | `make top-tile-views` | the tile's LEF and Liberty views for the top, one corner a session |
 | `make top-final` | the top to a routed database, then its ECO stage, final reports and GDS (build/dvt_top/results/asap7/dvt_top/eco/) |
 | `make handoff` | the hand-off views of both levels in build/handoff/ |
-| `make check-own` | the project's own checks: four-state simulation, scan shift, clock tree, utilization, SLVT share, flat timing |
+| `make handoff-commit` | copies the hand-off's text views into handoff/ |
+| `make check-own` | the project's own checks: four-state simulation, scan shift, clock tree, utilization, SLVT share, flat timing, tile views against flat timing |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each level and the own checks |
 | `make cases` | regenerates tests/cases/ from the reference model |
 
@@ -119,3 +132,4 @@ created by the Makefile, and may be a link to a folder elsewhere.
 | signoff/ | sign-off configurations, locked limits and the pending list |
 | doc/ | specification, interface, design review table |
 | runs/ | the table of runs and a record of each decisive run |
+| handoff/ | the hand-off's text views of both levels, generated by `make handoff` |
