@@ -7,7 +7,7 @@ export TMPDIR := /tmp
 
 LEVELS := dvt_tile dvt_top
 
-.PHONY: all ci lock bench mutants model cases early signoff clean
+.PHONY: all ci lock bench mutants model cases proofs early signoff clean
 
 all: ci
 
@@ -22,6 +22,10 @@ model:
 
 cases:
 	python3 model/make_cases.py
+
+# Arguments for mutants that no test can catch (doc/design_review.rst)
+proofs:
+	python3 tests/proofs/ratio_tree_offset.py
 
 bench:
 	signoff run signoff/dvt_tile.toml --only lock,design,bench --out build/signoff/ci/dvt_tile_bench

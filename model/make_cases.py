@@ -277,6 +277,8 @@ GROUP_KINDS = {
     "structured components": 5,
     "bin edges": 6,
     "no vote below 0.5 mm, from 128 mm and for s = 0": 7,
+    "NF of 2 or 3 modulo 2^32": 8,
+    "small S with its carry killed at bit 3": 9,
 }
 
 
@@ -481,6 +483,84 @@ def no_vote_pairs(rng):
     return [(cuts, pairs[start:start + CUT_PAIRS_PER_GROUP]) for start in range(0, len(pairs), CUT_PAIRS_PER_GROUP)]
 
 
+def two_squares(value, limit):
+    """a <= b with a^2 + b^2 = value and b <= limit, or None."""
+    for a in range(math.isqrt(max(value - limit * limit, 0)), math.isqrt(value // 2) + 1):
+        b = math.isqrt(value - a * a)
+        if b * b == value - a * a and b <= limit:
+            return a, b
+    return None
+
+
+def numerator_low_word_group(rng):
+    """Voting pairs whose NF is at least 2^32 and 2 or 3 modulo 2^32, with its leading one at an even bit.
+
+    In the numerator's leading-one detector, bit 1 stays a candidate while bits 31 to 2 are clear,
+    and only the check on bits 63 to 32 then removes it. An even leading-one position makes a wrong
+    candidate at bit 1 change the exponent as well as the mantissa.
+    """
+    cuts = OPEN_CUTS
+    pairs = []
+    for target in (3, 8, 13, 18, 23, 27, 30, 31):
+        while True:
+            # Odd d1 and d2 fix K modulo 2^32
+            d1 = rng.choice((-1, 1)) * (2 * round(log_uniform(rng, 1.0, 724.0)) - 1)
+            d2 = rng.choice((-1, 1)) * (2 * round(log_uniform(rng, 1.0, 724.0)) - 1)
+            low = rng.choice((2, 3))
+            difference_term = (d1 - d2) ** 2 << 26
+            chord_square = (low - difference_term) * pow(d1 * d2, -1, 1 << 32) % (1 << 32)
+            if chord_square > 2 * 16383 ** 2:
+                continue
+            numerator = difference_term + d1 * d2 * chord_square
+            leading = numerator.bit_length() - 1
+            if numerator < 1 << 32 or leading % 2 == 1:
+                continue
+
+            # S for the middle of the target bin, the midpoint of the two direction vectors set
+            # across their difference. A radius of 8100 keeps both vectors in range after rounding.
+            wanted = math.sqrt(numerator * 2.0 ** 26 / model.bin_edge_r2(target + 0.5))
+            length = math.sqrt(chord_square)
+            room = 8100.0 ** 2 - chord_square / 4.0
+            if room <= 0.0 or wanted > length * math.sqrt(room):
+                continue
+            squares = two_squares(chord_square, 16383)
+            if squares is None:
+                continue
+            a, b = squares if rng.random() < 0.5 else squares[::-1]
+            a *= rng.choice((-1, 1))
+            b *= rng.choice((-1, 1))
+            midpoint = wanted / length * rng.choice((-1, 1))
+            c2 = round(-b * midpoint / length - a / 2.0)
+            s2 = round(a * midpoint / length - b / 2.0)
+            anchor = Track(c2 + a, s2 + b, d1, 0)
+            track = Track(c2, s2, d2, 0)
+            stages = model.pair_stages(anchor, track, cuts)
+            if stages["vote"] and stages["bin"] == target and stages["NF"] % (1 << 32) == low:
+                pairs.append(maybe_swap(rng, (anchor, track)))
+                break
+    return cuts, pairs
+
+
+def killed_carry_sine_group():
+    """Small S whose stage 1 sum and carry rows both have bit 2 set and bit 3 clear, and differ in bit 4.
+
+    The carry out of bit 2 is killed at bit 3, and an adder that let it pass would give S + 32 and
+    another bin or no vote. For S = -8 the error also flips the sign of S. The values were found by
+    a search over the bits of the sine tree, so they hold only for its present row order.
+    """
+    pairs = [
+        (Track(952, -2754, -3, 0), Track(952, -2755, -3, 0)),
+        (Track(-3428, 1414, 1, 0), Track(-3430, 1415, 1, 0)),
+        (Track(-3276, 4790, -1, 0), Track(-3278, 4793, -1, 0)),
+        (Track(120, -2014, 4, 0), Track(120, -2015, 4, 0)),
+        (Track(3440, 2626, 5, 0), Track(3444, 2629, 5, 0)),
+        (Track(-291, -36, -169, 0), Track(-294, -32, -169, 0)),
+        (Track(-8, -4269, 1, 0), Track(-8, -4270, 1, 0)),
+        (Track(188, 90, -2, 0), Track(190, 91, -2, 0)),
+    ]
+    return OPEN_CUTS, pairs
+
+
 def header_vector(cuts, kind):
     return (1 << 127
             | (cuts.cos_cut & 0x7FFF)
@@ -518,6 +598,8 @@ def cut_groups(rng):
     for start in range(0, len(edges), CUT_PAIRS_PER_GROUP):
         groups.append(("bin edges", model.DEFAULT_CUTS, edges[start:start + CUT_PAIRS_PER_GROUP]))
     groups += [("no vote below 0.5 mm, from 128 mm and for s = 0", cuts, pairs) for cuts, pairs in no_vote_pairs(rng)]
+    groups.append(("NF of 2 or 3 modulo 2^32", *numerator_low_word_group(random.Random(3131))))
+    groups.append(("small S with its carry killed at bit 3", *killed_carry_sine_group()))
     return groups
 
 

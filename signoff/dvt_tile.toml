@@ -32,6 +32,13 @@ output_ns = [-0.025, 0.46]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
+# The tile's own bench drives its configuration bus with words that the top never
+# sends: valid low at every address, and a reset under a written map
+[[extra_bench]]
+top = "dvt_tile_tb"
+files = ["tb/dvt_tile_tb.sv"]
+plusargs = ["+seed=1"]
+
 # Scan is stitched into the placed tile: the flops' scan inputs, the chains'
 # ends at scan_out and the test enables. Functional comparisons hold both
 # test controls low, as the tester does in functional operation.

@@ -1854,7 +1854,7 @@ module dvt_top_tb;
   // Pairs of the model. Each pair is a jet of nine tracks, its anchor eight times and then the other
   // track, so that every tile makes the pair once and the tag counts eight votes in the pair's bin.
   localparam int PAIR_COPIES = 8;
-  localparam int CUT_GROUP_KINDS = 7;
+  localparam int CUT_GROUP_KINDS = 9;
 
   localparam track_t EXAMPLE_FIRST = '{quality: 4'h0, ip: 14'sd1000, sin: 14'sd5764, cos: 14'sd5822};
   localparam track_t EXAMPLE_SECOND = '{quality: 4'h0, ip: 14'sd1000, sin: 14'sd5822, cos: 14'sd5764};
@@ -1920,6 +1920,8 @@ module dvt_top_tb;
       5: return "structured components";
       6: return "bin edges";
       7: return "no vote below 0.5 mm, from 128 mm and for s = 0";
+      8: return "NF of 2 or 3 modulo 2^32";
+      9: return "small S with its carry killed at bit 3";
       default: return "unknown group";
     endcase
   endfunction
