@@ -53,11 +53,45 @@ as sign-off does, and writes them out again with their comments and groups, with
 clock reference of every port budget written as numbers (see `Clock reference`_).
 Since that reference differs between corners, each mode has one file per corner,
 which is read with the Liberty files of the same corner. Read with the level's
-netlist, SPEF and Liberty files alone, they give sign-off's port slacks. That was
-checked once, on the databases of run records "dvt_tile routing 1" and "dvt_top
-routing 1": every endpoint whose worst path starts or ends at a port came out within
-0.001 ps of sign-off's figure, for both levels, both modes and all three corners. It
-was not repeated on the present databases, whose SDC files come from the same script.
+netlist, SPEF and Liberty files alone, they give sign-off's port slacks.
+
+``make check-handoff-sdc`` checks that for both levels, both modes and all three
+corners. ``flow/handoff/check_sdc.tcl`` times the level in OpenSTA from its hand-off
+folder alone, with the kit's Liberty files of the corner (the clock gates mended as
+described below) and, for the top, the SRAM models and the tile's hand-off Liberty.
+``scripts/compare_port_slacks.py`` then takes every endpoint whose worst path starts
+or ends at a port, for setup and hold, and compares its slack with sign-off's own
+report of the level (``build/signoff/LEVEL/timing/MODE/CORNER/sta.tsv``). Each must
+agree within 0.001 ps, which is one step in the last place of that report, and a row
+found on one side only fails the check, as does a missing or unreadable file. Since
+the check reads sign-off's reports, ``make signoff`` runs it in ``make check-own``
+after both levels' sign-off runs.
+
+On the present databases (run records "dvt_tile routing 2" and "dvt_top routing 2")
+every level, mode and corner passes, with a largest difference of 0.001 ps in each.
+The differences come from the clock arrivals, which the SDC files give to 0.001 ps,
+and from the rounding of both reports. The worst slacks are sign-off's, in ps:
+
+==========  =====  =======  ==========  ===========  ==========
+Level       Mode   Corner   Port paths  Worst setup  Worst hold
+==========  =====  =======  ==========  ===========  ==========
+dvt_tile    func   slow     580         97.116       50.382
+dvt_tile    func   typical  580         194.996      29.941
+dvt_tile    func   fast     580         249.103      15.151
+dvt_tile    shift  slow     580         2151.116     50.382
+dvt_tile    shift  typical  580         2248.996     29.941
+dvt_tile    shift  fast     580         2303.103     15.151
+dvt_top     func   slow     556         146.756      16.276
+dvt_top     func   typical  560         252.112      13.985
+dvt_top     func   fast     565         315.165      10.030
+dvt_top     shift  slow     1038        2332.802     16.276
+dvt_top     shift  typical  1043        2530.453     13.985
+dvt_top     shift  fast     1048        2640.830     10.030
+==========  =====  =======  ==========  ===========  ==========
+
+The top's count changes with the corner because some endpoints' worst path starts at
+a port at one corner and at a register at another (the hold paths into
+``s_axi_rdata``, for example, start at ``s_axi_araddr[1]`` at FF).
 
 In the shift mode OpenSTA passes no rising edge through the kit's clock gates
 (``ICGx*_ASAP7_75t_*``) with the Liberty files as shipped, because SE is held at 1

@@ -49,7 +49,8 @@ check_code = $$(case $$corner in slow) echo SS ;; fast) echo FF ;; *) echo $$cor
 check_spef = $$(for spef in $(CHECK_SIGNOFF)/$(1)/parasitics/$(3).spef $(2)/6_final.spef; do \
 	[ -f $$spef ] && [ $$spef -nt $(4) ] && { echo $$spef; break; }; done)
 
-CHECK_TARGETS := check-four-state check-scan check-clock check-utilization check-vt check-flat-timing check-view-timing
+CHECK_TARGETS := check-four-state check-scan check-clock check-utilization check-vt check-flat-timing check-view-timing \
+	check-handoff-sdc
 
 .PHONY: check-own $(CHECK_TARGETS)
 
@@ -156,6 +157,44 @@ check-view-timing:
 	  done; \
 	done; \
 	exit $$status
+
+# Hand-off SDC files against sign-off's port slacks, each level timed from
+# its hand-off folder alone, three sessions at a time. CHECK_HANDOFF may
+# point at a copy of build/handoff.
+CHECK_HANDOFF ?= $(CHECK_ROOT)/build/handoff
+CHECK_HANDOFF_LEVELS ?= dvt_tile dvt_top
+CHECK_HANDOFF_CORNERS ?= slow typical fast
+CHECK_HANDOFF_JOBS ?= 3
+check_handoff_items := $(foreach level,$(CHECK_HANDOFF_LEVELS),$(foreach mode,$(CHECK_MODES),\
+	$(foreach corner,$(CHECK_HANDOFF_CORNERS),handoff-sdc/$(level)/$(mode)/$(corner))))
+
+.PHONY: $(check_handoff_items)
+
+check-handoff-sdc:
+	@status=0; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k -j $(CHECK_HANDOFF_JOBS) \
+	  $(check_handoff_items) || status=1; \
+	if [ $$status -ne 0 ]; then echo "check-handoff-sdc: FAIL"; else echo "check-handoff-sdc: PASS"; fi; \
+	exit $$status
+
+$(check_handoff_items): handoff-sdc/%:
+	@set -- $(subst /, ,$*); level=$$1; mode=$$2; corner=$$3; \
+	label="handoff_sdc $$level $$mode $$corner"; \
+	code=$$(case $$corner in slow) echo SS ;; typical) echo TT ;; fast) echo FF ;; esac); \
+	work=$(CHECK_WORK)/handoff_sdc/$${level}_$${mode}_$$corner; \
+	rm -rf $$work; \
+	mkdir -p $$work; \
+	libs=""; \
+	if [ $$level = dvt_top ]; then libs="$(CHECK_RAM_LIBS) $(CHECK_HANDOFF)/dvt_tile/dvt_tile_$$corner.lib"; fi; \
+	if ! HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_FOLDER=$(CHECK_HANDOFF)/$$level \
+	    HANDOFF_LIBS="$$libs" HANDOFF_WORK=$$work HANDOFF_SLACKS=$$work/slacks.tsv \
+	    sta -no_init -no_splash -exit $(CHECK_ROOT)/flow/handoff/check_sdc.tcl > $$work/sta.log 2>&1; then \
+	  reason=$$(awk 'sub(/^handoff_sdc: FAIL: /, "") || /Error/ { print; exit }' $$work/sta.log); \
+	  echo "$$label: FAIL  the timing session stopped: $${reason:-no message} (see $$work/sta.log)"; \
+	  exit 1; \
+	fi; \
+	python3 $(CHECK_ROOT)/scripts/compare_port_slacks.py "$$label" \
+	  $(CHECK_SIGNOFF)/$$level/timing/$$mode/$$code/sta.tsv $$work/slacks.tsv
 
 # Every check, each one run even when an earlier one fails
 check-own:
