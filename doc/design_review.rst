@@ -6,12 +6,13 @@ Before any design work the plan was reviewed independently, by working concrete
 cases through it step by step (areas and pin counts against the floorplan, budgets
 across boundaries and corners, the clock and power plans and the design's own
 hazards). Rows R1 to R16 are the failing cases that this review found, and rows C1
-to C6 those of a second review of the refined design. Rows V1 to V5 come from the
-reset sweeps and the mutant run on the frozen RTL. Each row gives the fix that
+to C6 those of a second review of the refined design. Rows V1 to V8 come from the
+reset sweeps and the mutant runs of both levels on the frozen RTL (V2 to V5 from the
+top's run, V6 to V8 from the tile's). Each row gives the fix that
 the specification now holds, the testbench run (``test=NAME``), sign-off check or
 flow run that covers it, and its status. The status is that of the sign-offs of both
-levels (run records "dvt_tile routing 2" and "dvt_top routing 2"), which ran every
-testbench run on the RTL and on the netlists, and passed. A later change to the
+levels in run record "release 1.0.1", which ran every testbench run on the RTL and on
+the netlists, and passed. A later change to the
 architecture gets the same review.
 
 .. list-table::
@@ -289,3 +290,46 @@ architecture gets the same review.
        same number, latched at ``event_go``.
      - this argument; sign-off ``mutants`` lists it as a survivor
      - survivor, equal at the ports
+   * - V6
+     - Tile mutant 29: in the binning's ratio tree (``u_ratio_tree``), bit 6 of the
+       first row of level 5 is left out of that level's sum, so the ratio
+       P = mN * y1 is off by 64 whenever the bit is 1.
+     - none
+     - None needed, as no input changes a vote or a bin. Only P[31:15] is kept, and
+       only to compare the mantissa with 40000 and 56569 and to take the octave bit.
+       Every vote comes from normalized operands (mN and y1 in [2^15, 2^16)), and over
+       all 2^30 such pairs the error never moves P across an edge. Near an edge it
+       always points away from it. The tree copy in the proof was compared with the
+       netlist's cone of the two tree registers on 3000 random operand pairs, with the
+       fault on and off.
+     - ``tests/proofs/ratio_tree_offset.py`` (``make proofs``): P changes in
+       532,676,608 pairs and the bin offset in none. With bit 7 in its place the same
+       run finds one pair whose offset changes, and fails.
+     - survivor in the tile's sign-off, equal at the ports
+   * - V7
+     - Tile mutant 95: the shadow ``IP_MIN`` register is written by a bus word with
+       address ``IP_MIN`` whether ``cfg_in_valid`` is set or not.
+     - minor
+     - None in the design. Inside the top no sequence tells it apart: the sender
+       drops ``cfg_valid`` only under core reset or when no tile cut differs (address
+       0, 5 or 6), so address ``IP_MIN`` with valid low reaches a tile only together
+       with its reset, which wins. At the tile's own ports a word with valid low must
+       write nothing (interface, "Configuration bus addresses"), so the tile testbench
+       now drives such words at every address.
+     - ``dvt_tile_tb``, step "valid low"; it fails on this fault applied by hand to a
+       copy of the RTL
+     - caught by the tile testbench; at a release, where the top-level bench alone
+       counts, a survivor, equal at the top's ports
+   * - V8
+     - Tile mutant 104: the tile's internal reset is held inactive as though
+       ``scan_mode`` were set, so the tile is never reset.
+     - minor
+     - None in the design. Inside the top no sequence tells it apart, by the argument
+       of V3 for tile 0. At the tile's own ports the reset must return the shadow and
+       active cuts to the reset values and cancel the pairs in flight, so the tile
+       testbench writes a map stricter than the defaults in every cut, resets the tile
+       and checks the next event against the reset values.
+     - ``dvt_tile_tb``, steps "reset from strict cuts" and "open cuts"; they fail on
+       this fault applied by hand to a copy of the RTL
+     - caught by the tile testbench; at a release, where the top-level bench alone
+       counts, a survivor, equal at the top's ports

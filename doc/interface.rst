@@ -393,9 +393,13 @@ is on the tile's ``stream_in``, where L is ``TILE_LATENCY`` in ``rtl/dvt_pkg.sv`
 registered once, so the top puts a word's tag on tile 0's ``result_in`` L - 1
 cycles after the word on its ``stream_in``.
 
-While ``cfg_in_reset`` is 1 the tile's control and valid registers are reset and
-its shadow and active copies return to the reset values of the register map. Tile k
-sees the core reset k + 1 cycles after the top.
+While ``cfg_in_reset`` is 1 the tile clears its anchor, the valid bits of its pair
+pipeline and its own vote, and its shadow and active copies return to the reset values
+of the register map. The reset acts one cycle later, at the registered bus, the same
+stage as the words on ``stream_in`` in the cycle it arrives, so those words make no
+pair. The pass-through registers of ``stream_out``, ``result_out`` lanes 1 to 7 and
+``cfg_out`` are not reset and copy their inputs, which the top holds idle during a
+core reset. Tile k sees the core reset k + 1 cycles after the top.
 
 Configuration bus addresses
 ---------------------------

@@ -1,14 +1,66 @@
-Mahanadi-DVT release 1.0
-========================
+Mahanadi-DVT release 1.0.1
+==========================
 
-Release 1.0 is the displaced-vertex tagger at the specification's outline: eight
+Release 1.0.1 is the displaced-vertex tagger at the specification's outline: eight
 ``dvt_tile`` intersection tiles in one row under ``dvt_top``, with two event buffers
 and eight histogram banks, on ASAP7 at 0.891 ns. Both levels give SIGNOFF PASS from
 the installed ``signoff`` command (version 1.6d), also with the release bars
 (``signoff run --release``), and the project's own checks pass (``make check-own``).
 The figures below come from the run records "dvt_tile routing 2" and "dvt_top
 routing 2" and from "make signoff 2", which rebuilt both levels and the hand-off from
-a clean checkout.
+a clean checkout, and those of the tests from "release 1.0.1".
+
+Changes in 1.0.1
+----------------
+
+Release 1.0 recorded the mutant figures of the top's sign-off only. The tile's own
+sign-off left five survivors that no document listed: three in the pair arithmetic
+(29, 30, 31) and two in the tile's configuration logic (95, 104). Release 1.0.1 adds
+tests or arguments for them and changes no input of the layout, so the databases,
+GDS and hand-off views of 1.0 stand as built.
+
+- Two groups of pair vectors (``model/make_cases.py``, ``tests/cases/cut_pairs.memh``)
+  reach an NF of 2 or 3 modulo 2^32 in the numerator's leading-one detector, and a
+  small S whose carry is killed at bit 3 in the sine adder. They catch mutants 31 and
+  30.
+- A tile testbench (``tb/dvt_tile_tb.sv``) drives one tile at its own ports, with bus
+  words whose valid is low at every address and a reset under a map stricter than the
+  defaults. It catches mutants 95 and 104, which the top's configuration sender can
+  never expose. Sign-off counts it as an extra bench, which a release does not count.
+- Mutant 29 changes the ratio P by 64 in one tree row. An exhaustive run over every
+  normalized operand pair (``tests/proofs/ratio_tree_offset.py``) shows that no bin
+  moves, and the design review table gives the argument (V6, with V7 and V8 for 95
+  and 104).
+- ``make check-handoff-sdc`` (in ``make check-own``) times each level from its hand-off
+  views alone and compares every port slack with sign-off's, within 0.001 ps, for
+  both levels, both modes and three corners. It passes on the release databases.
+- The interface's description of the tile's reset now names the registers it clears.
+
+The tests and checks are in commits 17bd3bc and 5b63804. Both levels gave SIGNOFF PASS
+on commit 5b63804 in a full run and with the release bars, and ``make check-own``
+passed (run record "release 1.0.1").
+
+Mutant figures
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - ``dvt_tile``
+     - ``dvt_top``
+   * - all modules (bar 26 of 30)
+     - 29 of 30
+     - 30 of 30
+   * - control logic (bar 14 of 20)
+     - 20 of 20, and 18 of 20 from the top-level bench alone (release)
+     - 17 of 20
+   * - survivors
+     - 29 (V6), and at a release also 95 (V7) and 104 (V8)
+     - 99 (V3), 102 (V5), 103 (V4)
+   * - set aside and redrawn by the command
+     - 17 (a clock gate's enable)
+     - 22 (V2), 27 (an event buffer's chip enable, idle pins only)
 
 Contents
 --------
@@ -18,7 +70,9 @@ Item                        Where
 ==========================  ==============================================================
 RTL of both levels          ``rtl/``, frozen (the specification's "RTL freeze" section)
 reference model             ``model/``, bit-exact, with the case generator
-testbench                   ``tb/``, twelve runs at each level, gate-level runs in sign-off
+testbench                   ``tb/``, twelve runs at each level, gate-level runs in sign-off,
+                            and the tile testbench
+mutant arguments            ``tests/proofs/``, run by ``make proofs``
 constraints                 ``constraints/``, SDC by level and mode (``func``, ``shift``)
 flows                       ``flow/``, ORFS configurations, hooks and the ECO stage
 hand-off text views         ``handoff/``: LEF, Liberty at SS, TT and FF, standalone SDC
@@ -59,8 +113,8 @@ Known limitations
   3 ps), but up to 67 ps worse on the channels at SS, because their setup arcs are
   written at the data slew limit. Flat timing is the reference there.
 - The top's hold margin is +8.3 ps at FF, at a bank SRAM's read address.
-- Three control mutants survive and one is set aside. Each has a row in the design
-  review table arguing that no sequence at the ports tells it apart.
+- The mutants in the table above survive. Each has a row in the design review table
+  arguing that no sequence at the top's ports tells it apart.
 - The clock wire estimate of the top's tree step is calibrated on one routed top. The
   own clock check, when no extraction is newer than the database, extracts its own
   parasitics, and that fallback put the tile clock pins 70 ps early on one database.

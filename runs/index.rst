@@ -108,3 +108,13 @@ area of the level's own logic.
      - 0 (beyond stock-block rules)
      - as route 2 of each level
      - make_signoff_2.rst
+   * - release 1.0.1
+     - both
+     - the same databases, both sign-offs in full and at release, own checks
+     - +30.3 / +29.2
+     - 0
+     - +13.0 / +8.3 (FF)
+     - 0
+     - 0 (beyond stock-block rules)
+     - as route 2 of each level
+     - release_1_0_1.rst

@@ -9,12 +9,15 @@ under a top (`dvt_top`) with two event buffers and eight histogram banks.
 
 ![dvt_top, routed](runs/dvt_top.png)
 
-Release 1.0 (doc/release.rst). Both levels give **SIGNOFF PASS** from the installed
+Release 1.0.1 (doc/release.rst). Both levels give **SIGNOFF PASS** from the installed
 `signoff` command (version 1.6d) at the specification's outline, also with the release
 bars (`signoff run --release`), and the project's own checks pass (`make check-own`).
-The figures below come from the databases built on commit 4d6cc49 (the tile's sign-off
-recorded in commit 69813be, the top's in commit 457f144), rebuilt identically from a
-clean checkout, and from the runs named in the table.
+The layout figures below come from the databases built on commit 4d6cc49 (the tile's
+sign-off recorded in commit 69813be, the top's in commit 457f144), rebuilt identically
+from a clean checkout. Release 1.0.1 changed no input of the layout: its tests and
+checks (commits 17bd3bc and 5b63804) were signed off again on the same databases at
+commit 5b63804 (run record "release 1.0.1"), and the mutant, coverage and hand-off SDC
+figures come from those runs.
 
 ## Targets and measured results
 
@@ -40,7 +43,9 @@ clean checkout, and from the runs named in the table.
 | per-jet latency | <= 96 cycles | 58 cycles from the event-end word (56 from the first buffer read) | bench, test=latency |
 | full event | <= 504 cycles | 463 cycles for 16 jets of 16 tracks (JETS = 16) | bench, test=workload |
 | scan | 17 chains, shift at 200 MHz | 17 chains of 119 to 951 stages shift through the final netlists | check-scan |
-| coverage | 90% of lines and branches | lines 99.5%, branches 98.8%, no exclusion; in CI | coverage, `make mutants` |
+| coverage | 90% of lines and branches | top lines 99.5%, branches 98.8%; tile 100% and 100% with its own bench (99.4% and 96.8% from the top-level bench alone); no exclusion; the top's in CI | coverage, `make mutants`, release 1.0.1 |
+| mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 30 of 30 and 17 of 20; tile 29 of 30 and 20 of 20 with its own bench (29 of 30 and 18 of 20 from the top-level bench alone, which binds at a release); every survivor has a review row | mutants, release 1.0.1 |
+| hand-off SDC | (the hand-off's) | every port slack of both levels, both modes and three corners equals sign-off's within 0.001 ps | check-handoff-sdc, release 1.0.1 |
 | size | about 209,000 placed cells, 10 SRAMs | tile 18,373 placed cells (x 8) and the top's own 19,125, about 166,100 in all; 2 + 8 SRAMs | dvt_tile routing 2, dvt_top routing 2 |
 
 ## Status
@@ -56,8 +61,10 @@ freeze, at commit fe15cf6, rewrote two constructs that Icarus could not read. Cl
 - The testbench: twelve runs pass on the RTL and, in gate simulation, on the synthesized
   and the final netlists. The reset runs sweep a minimum-length reset over every cycle of
   a register write and of a status and counter read, and check the first `trk_` word
-  taken after `rst_n` rises on both sides. Mutants: 30 of 30, and 17 of 20 in control
-  logic.
+  taken after `rst_n` rises on both sides. A tile testbench drives one tile at its own
+  ports, for the configuration bus and reset cases that the top never produces. Each
+  surviving mutant of either level's run is caught by a test or has a review row
+  (doc/design_review.rst, V2 to V8).
 - Both levels routed to GDS at the specification's outline with scan stitched. The top's
   tree step meets insertion and skew by itself; the ECO stage had nothing to change.
   Both give SIGNOFF PASS in both modes, with the die-area goals met.
@@ -69,7 +76,9 @@ freeze, at commit fe15cf6, rewrote two constructs that Icarus could not read. Cl
   each build. The tile's views read no boundary path better than flat timing, and
   `make check-own` checks that.
 - Each own check has a planted fault in the top's sign-off configuration, and sign-off's
-  faults item sees each one fail (8 of 8).
+  faults item sees each one fail (8 of 8). The hand-off SDC check reads sign-off's own
+  timing reports, which a fault's copy of the project lacks, so its failure on a shifted
+  budget was shown by hand (run record "release 1.0.1").
 - `make signoff` from a clean checkout rebuilt both levels to the same databases in 147
   minutes, and the own checks passed. Its tile sign-off failed one item, because the
   tile views' first line named an absolute path; after the fix (commit 13c01f1) both
@@ -78,8 +87,14 @@ freeze, at commit fe15cf6, rewrote two constructs that Icarus could not read. Cl
 
 Open and weaknesses:
 
-- Three control mutants survive and one is set aside; doc/design_review.rst (rows V2
-  to V5) argues for each that no sequence at the ports tells it apart.
+- The top's mutant run leaves three control survivors (99, 102, 103), and sign-off
+  sets aside mutants 22 (row V2) and 27 (an event buffer's chip enable, idle pins
+  only). The tile's leaves mutant 29, and at a release, where only the top-level
+  bench counts, also 95 and 104, which the tile bench catches. Rows V2 to V8 of
+  doc/design_review.rst argue for each that no sequence at the top's ports tells it
+  apart; for mutant 29 an exhaustive run over every operand pair (`make proofs`) shows
+  that no bin moves.
+- CI runs the top's mutant run only; the tile's runs in its sign-off.
 - Timing through the SRAMs rests on their typical-only Liberty with the margins of the
   specification's "SRAM timing margin", and is an estimate; so is their power (2 mW
   each for the IR drop).
@@ -113,7 +128,8 @@ created by the Makefile, and may be a link to a folder elsewhere.
 | `make top-final` | the top to a routed database, then its ECO stage, final reports and GDS (build/dvt_top/results/asap7/dvt_top/eco/) |
 | `make handoff` | the hand-off views of both levels in build/handoff/ |
 | `make handoff-commit` | copies the hand-off's text views into handoff/ |
-| `make check-own` | the project's own checks: four-state simulation, scan shift, clock tree, utilization, SLVT share, flat timing, tile views against flat timing |
+| `make check-own` | the project's own checks: four-state simulation, scan shift, clock tree, utilization, SLVT share, flat timing, tile views against flat timing, hand-off SDC against sign-off's port slacks (needs both levels' sign-off reports) |
+| `make proofs` | the exhaustive argument for the tile's mutant 29 (doc/design_review.rst, V6) |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each level and the own checks |
 | `make cases` | regenerates tests/cases/ from the reference model |
 
@@ -122,9 +138,11 @@ created by the Makefile, and may be a link to a folder elsewhere.
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file: rtl/tile/, rtl/top/, wrappers in rtl/lib/ |
-| tb/ | the self-checking top-level testbench |
+| tb/ | the self-checking top-level testbench and the tile testbench |
 | model/ | the bit-exact reference model and the case generator |
 | tests/cases/ | test inputs generated by model/make_cases.py |
+| tests/proofs/ | exhaustive arguments for mutants that no test can catch |
+| tests/faults/ | planted faults for the own checks |
 | sim/ | the project's model of fakeregfile_128x64 |
 | constraints/ | SDC by level and mode (func, shift) |
 | flow/ | ORFS configurations and hook scripts by level, shared synthesis and scan scripts |
