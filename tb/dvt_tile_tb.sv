@@ -563,6 +563,16 @@ module dvt_tile_tb;
     endcase
   endfunction
 
+  function automatic string cut_name(int address);
+    case (address)
+      0: return "COS_CUT";
+      1: return "SIN_CUT";
+      2: return "IP_MIN";
+      3: return "IP_MAX";
+      default: return "QUALITY";
+    endcase
+  endfunction
+
   // The five cut writes in random order, with idle bus words and a write to an unused address
   function automatic void queue_cuts(cuts_t cuts);
     int order[$] = '{0, 1, 2, 3, 4, 5};
@@ -708,23 +718,29 @@ module dvt_tile_tb;
     send_event(open_pairs);
   endtask
 
-  // A write in the cycle of an event's first word lands after the copy, one a cycle earlier before it
+  // Each cut in turn is written open in the cycle of an event's first word, so its class of
+  // strict_pairs must stay silent in that event and vote in the next one. Two events after the
+  // open write, the strict value is written a cycle before the first word and that event must
+  // use it.
   task automatic run_event_write(int strict_pairs[$]);
+    int order[$] = '{0, 1, 2, 3, 4};
     begin_step("write at event start, before");
     queue_cuts(STRICT_CUTS);
     flush_bus();
     send_event(strict_pairs);
     idle(2);
 
-    begin_step("write at event start");
-    step(anchor_word(strict_pairs[0], 1), write_bus(3'd2, 16'h0000));
-    send(track_word(strict_pairs[0]));
-    foreach (strict_pairs[i]) if (i > 0) send_pass(strict_pairs[i], 0);
-    idle(2);
-
-    begin_step("write a cycle before event start");
-    step(idle_word(), write_bus(3'd1, 16'h0000));
-    send_event(strict_pairs);
+    order.shuffle();
+    for (int k = 0; k < order.size() + 2; k++) begin
+      string name = "write at event start";
+      if (k < order.size()) name = {name, ", ", cut_name(order[k]), " at start"};
+      if (k >= 2) name = {name, ", ", cut_name(order[k - 2]), " a cycle before"};
+      begin_step(name);
+      if (k >= 2) step(idle_word(), write_bus(3'(order[k - 2]), cut_field(STRICT_CUTS, order[k - 2])));
+      if (k < order.size()) bus_queue.push_back(write_bus(3'(order[k]), cut_field(OPEN_CUTS, order[k])));
+      send_event(strict_pairs);
+      idle(2);
+    end
   endtask
 
   initial begin : run
