@@ -36,8 +36,9 @@ GDS and hand-off views of 1.0 stand as built.
   both levels, both modes and three corners. It passes on the release databases.
 - The interface's description of the tile's reset now names the registers it clears.
 
-The tests and checks are in commits 17bd3bc and 5b63804. Both levels gave SIGNOFF PASS
-on commit 5b63804 in a full run and with the release bars, and ``make check-own``
+The tests and checks are in commits 17bd3bc, 5b63804 and c63b116. Both levels gave
+SIGNOFF PASS in a full run and with the release bars, the top at commit 5b63804 and the
+tile at commit c63b116, whose only change is to the tile bench, and ``make check-own``
 passed (run record "release 1.0.1").
 
 Mutant figures

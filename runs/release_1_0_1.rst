@@ -63,6 +63,23 @@ a reset under a strict map. Applied by hand to a copy of the RTL, each fault fai
 Sign-off counts the tile bench as an extra bench, for mutants and coverage but not at a
 release.
 
+Every other check of the tile bench was then shown to fail on a hand fault in a copy of
+the RTL: ``cfg_out_data`` bit 15 tied to bit 14, ``result_out_parity`` taken from the
+slot, the anchor rotated the wrong way, the result lanes shifted the wrong way, the
+anchor flag kept over a reset, ``COS_CUT`` off by one at the cut, a strict ``IP_MIN``
+compare, a multi-bit quality mask that accepts any one bit (caught by the cut groups
+alone), and a write at event start that reaches the active cuts. The probe also found a
+gap: the step "write at event start" wrote only ``IP_MIN`` in that cycle, so the same
+fault on any one of the other four registers passed, on seeds 1 to 8. Commit c63b116
+writes each of the five cuts in the cycle of an event's first word, and each again a
+cycle before a later event. Each one-register fault then failed on seeds 1 to 8, for
+example::
+
+   xevsin: ERROR at cycle 9316 (write at event start, SIN_CUT at start, COS_CUT a cycle before): lane 0 valid 1 bin 21, expected no vote of pair 370
+
+and the unfaulted tile passed on the same seeds. The earlier faulted copies still fail.
+The bench now lasts 9,429 to 9,651 cycles.
+
 Hand-off SDC check
 ------------------
 
@@ -81,8 +98,10 @@ A [[fault]] entry for it was tried and dropped: sign-off's fault copies hold no
 Sign-off
 --------
 
-All runs below were made in the work tree at commit 5b63804, whose later commits change
-only documents and run records. Threads were pinned per run (``-j``).
+The runs below were made in the work tree, the first five at commit 5b63804 and the
+last two, of the tile, at commit c63b116, which changes only the tile bench (the top's
+configuration does not read it). The other later commits change only documents and
+run records. Threads were pinned per run (``-j``).
 
 ================================================  =====  =======  ==================================
 Run                                               -j     minutes  verdict
@@ -92,6 +111,8 @@ Run                                               -j     minutes  verdict
 ``signoff run signoff/dvt_tile.toml --release``   6      16.7     SIGNOFF PASS, 29 passed
 ``signoff run signoff/dvt_top.toml --record``     7      40.0     SIGNOFF PASS, 31 passed
 ``signoff run signoff/dvt_top.toml --release``    7      39.8     SIGNOFF PASS, 32 passed
+``signoff run signoff/dvt_tile.toml --record``    6      16.4     SIGNOFF PASS, 28 passed
+``signoff run signoff/dvt_tile.toml --release``   7      13.8     SIGNOFF PASS, 29 passed
 ================================================  =====  =======  ==================================
 
 The first run of the top failed one item::
@@ -104,11 +125,11 @@ The tile's release run had been started beside it, into its own folder under
 tile's verdict. Without the tile's run the top also counted no tile power, and it wrote
 83.7 mW for the top to ``runs/signoff.csv`` in place of 135.6 mW. That line was put back,
 the levels item passed alone once the tile's run had ended, and the top was run again in
-full, beside its release run. The top's runs were then started only after every tile
-run had finished.
+full, beside its release run. From then on no run of the top overlapped a run of the
+tile.
 
-Every recorded figure of both levels equals the record (the tile's release run 16 of 16
-and the top's 17 of 17), the rebuilt views pass at both levels (11 of 11) and the top's
+Every recorded figure of both levels equals the record (the tile's release runs 16 of
+16 and the top's 17 of 17), the rebuilt views pass at both levels (11 of 11) and the top's
 faults item passes (8 of 8). The mutant and coverage figures:
 
 =======================  ===============================  ===========================
@@ -129,14 +150,15 @@ caught by the top-level bench.
 Own checks and CI
 -----------------
 
-``make check-own`` passed after the top's full run, in 17 minutes: four-state, scan
-shift, clock tree, utilization, SLVT share, flat timing, views against flat timing and
-the new hand-off SDC check, whose twelve lines equal those above (for example
-``handoff_sdc dvt_top func fast: PASS  565 port slacks, largest difference 0.001 ps,
-worst setup 315.165 ps, worst hold 10.030 ps``).
+``make check-own`` passed after the top's full run, at commit 5b63804 (commit c63b116
+changes nothing it reads), in 17 minutes: four-state, scan shift, clock tree,
+utilization, SLVT share, flat timing, views against flat timing and the new hand-off
+SDC check, whose twelve lines equal the table in the integration notes, for example::
 
-``.ci/run`` passed from a fresh clone of commit 5b63804 with ``HOME`` unset, in 22.5
-minutes (lock, model selftest, the bench of both levels, the top's mutants and
-coverage, the tile's flow through placement with its checks, and ``signoff --early``
-on both levels). CI runs the top's mutant item only, so the tile bench runs in the
-tile's sign-off and not in CI.
+   handoff_sdc dvt_top func fast: PASS  565 port slacks, largest difference 0.001 ps, worst setup 315.165 ps, worst hold 10.030 ps
+
+``.ci/run`` passed from fresh clones of commits 5b63804 and c63b116 with ``HOME``
+unset, in 22.5 and 21.8 minutes (lock, model selftest, the bench of both levels, the
+top's mutants and coverage, the tile's flow through placement with its checks, and
+``signoff --early`` on both levels). CI runs the top's mutant item only, so the tile
+bench runs in the tile's sign-off and not in CI.

@@ -15,9 +15,10 @@ bars (`signoff run --release`), and the project's own checks pass (`make check-o
 The layout figures below come from the databases built on commit 4d6cc49 (the tile's
 sign-off recorded in commit 69813be, the top's in commit 457f144), rebuilt identically
 from a clean checkout. Release 1.0.1 changed no input of the layout: its tests and
-checks (commits 17bd3bc and 5b63804) were signed off again on the same databases at
-commit 5b63804 (run record "release 1.0.1"), and the mutant, coverage and hand-off SDC
-figures come from those runs.
+checks (commits 17bd3bc, 5b63804 and c63b116) were signed off again on the same
+databases, the top at commit 5b63804 and the tile at commit c63b116 (run record
+"release 1.0.1"), and the mutant, coverage and hand-off SDC figures come from those
+runs. The later commits change only documents and run records.
 
 ## Targets and measured results
 
