@@ -165,7 +165,17 @@ foreach {chain in_port} [join $ports] {
       }
     }
     $sink connect $net
-    lassign [inst_center [lindex $members end 0]] x y
+    # Beside its port, inside the core: the port then sees one cell and a
+    # short wire, as the level's timing view assumes. (At the last flop,
+    # up to 88 um from the pin, the wire's resistance lay behind the
+    # buffer, and the view read the port's paths up to 22 ps better than
+    # flat timing at FF.) Detailed placement legalises it.
+    lassign [inst_center $out_port] x y
+    set core [$block getCoreArea]
+    set width [$buffer_master getWidth]
+    set height [$buffer_master getHeight]
+    set x [expr { min(max($x - $width / 2, [$core xMin]), [$core xMax] - $width) }]
+    set y [expr { min(max($y - $height / 2, [$core yMin]), [$core yMax] - $height) }]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
   } else {
