@@ -117,6 +117,29 @@ proc make_clock_buffer { name master_name x y input_net output_net } {
   set left [expr { [dbu $x] - [$master getWidth] / 2 }]
   set left [expr { $origin_x + round(double($left - $origin_x) / $site) * $site }]
 
+  # A fixed cell on the row there (a tap, another clock buffer) would stop
+  # the legaliser (DPL-0033): step east past it, whole sites at a time.
+  set width [$master getWidth]
+  set top_y [expr { $origin_y + [$master getHeight] }]
+  set blocked 1
+  while { $blocked } {
+    set blocked 0
+    foreach other [$block getInsts] {
+      if { [$other getPlacementStatus] ni {FIRM LOCKED COVER} } {
+        continue
+      }
+      set box [$other getBBox]
+      if { [$box xMin] < $left + $width && $left < [$box xMax]
+           && [$box yMin] < $top_y && $origin_y < [$box yMax] } {
+        set left [expr { $origin_x + int(ceil(double([$box xMax] - $origin_x) / $site)) * $site }]
+        set blocked 1
+      }
+    }
+  }
+  if { $left + $width > [[$row getBBox] xMax] } {
+    error "no free sites for $name on the row at y = $y um east of x = $x um"
+  }
+
   if { [$block findNet $name] ne "NULL" } {
     error "clock buffer $name would share its name with a net"
   }
