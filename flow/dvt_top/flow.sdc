@@ -16,3 +16,15 @@ unset_case_analysis [get_ports scan_mode]
 # functional bound, which sign-off checks.
 set_max_delay 4000 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 4000 -ignore_clock_latency -from [get_ports s_axi_aresetn]
+
+# Hold margin at the inputs
+# Repair keeps 12 ps of hold margin everywhere (HOLD_SLACK_MARGIN) and
+# 10 ps more on the paths from input ports. Their budgets count from the
+# mean clock arrival, which moves once the tree is routed, and their
+# registers sit on branches up to 25 ps later than the mean: at release
+# 1.1's sign-off, scan_in[6] to its first flop kept +0.9 ps at FF where the
+# flow had repaired to 12 ps.
+set_input_delay {*}$core -min -10 $track_inputs
+set_input_delay {*}$core -min -10 $core_scan_inputs
+set_input_delay {*}$axi -min -10 $axi_inputs
+set_input_delay {*}$axi -min -10 [get_ports {scan_in[16]}]
