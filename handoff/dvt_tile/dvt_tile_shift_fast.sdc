@@ -34,11 +34,11 @@ set_load 10 [all_outputs]
 # later for an input and earlier for an output.
 #
 #   clock          mean     early      late   register
-#   clk         120.175   109.657   130.708   u_stream.anchor_cos[5]_reg/CLK
+#   clk         121.268   110.645   131.892   u_intersect.u_binning.ratio_carry_11[19]_reg/CLK
 set_operating_conditions -analysis_type on_chip_variation
 set_propagated_clock [all_clocks]
 
-set_input_delay -clock clk -max 2645.708 [all_inputs -no_clocks]
-set_input_delay -clock clk -min 129.657 [all_inputs -no_clocks]
-set_output_delay -clock clk -max 2384.292 [all_outputs]
-set_output_delay -clock clk -min -134.657 [all_outputs]
+set_input_delay -clock clk -max 2646.892 [all_inputs -no_clocks]
+set_input_delay -clock clk -min 130.645 [all_inputs -no_clocks]
+set_output_delay -clock clk -max 2383.108 [all_outputs]
+set_output_delay -clock clk -min -135.645 [all_outputs]

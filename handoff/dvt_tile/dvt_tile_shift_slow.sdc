@@ -34,11 +34,11 @@ set_load 10 [all_outputs]
 # later for an input and earlier for an output.
 #
 #   clock          mean     early      late   register
-#   clk         200.256   181.343   219.174   u_intersect.u_binning.bin_base_11[2]_reg/CLK
+#   clk         202.154   182.957   221.364   u_intersect.u_reciprocal.error_sum_7[18]_reg/CLK
 set_operating_conditions -analysis_type on_chip_variation
 set_propagated_clock [all_clocks]
 
-set_input_delay -clock clk -max 2734.174 [all_inputs -no_clocks]
-set_input_delay -clock clk -min 201.343 [all_inputs -no_clocks]
-set_output_delay -clock clk -max 2295.826 [all_outputs]
-set_output_delay -clock clk -min -206.343 [all_outputs]
+set_input_delay -clock clk -max 2736.364 [all_inputs -no_clocks]
+set_input_delay -clock clk -min 202.957 [all_inputs -no_clocks]
+set_output_delay -clock clk -max 2293.636 [all_outputs]
+set_output_delay -clock clk -min -207.957 [all_outputs]

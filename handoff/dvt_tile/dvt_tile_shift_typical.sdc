@@ -34,11 +34,11 @@ set_load 10 [all_outputs]
 # later for an input and earlier for an output.
 #
 #   clock          mean     early      late   register
-#   clk         148.361   134.965   161.766   u_stream.anchor_sin[0]_reg/CLK
+#   clk         149.694   136.399   163.005   u_stream.anchor_sin[7]_reg/CLK
 set_operating_conditions -analysis_type on_chip_variation
 set_propagated_clock [all_clocks]
 
-set_input_delay -clock clk -max 2676.766 [all_inputs -no_clocks]
-set_input_delay -clock clk -min 154.965 [all_inputs -no_clocks]
-set_output_delay -clock clk -max 2353.234 [all_outputs]
-set_output_delay -clock clk -min -159.965 [all_outputs]
+set_input_delay -clock clk -max 2678.005 [all_inputs -no_clocks]
+set_input_delay -clock clk -min 156.399 [all_inputs -no_clocks]
+set_output_delay -clock clk -max 2351.995 [all_outputs]
+set_output_delay -clock clk -min -161.399 [all_outputs]

@@ -50,8 +50,8 @@ set_load 10 [all_outputs]
 # later for an input and earlier for an output.
 #
 #   clock          mean     early      late   register
-#   clk         271.693   253.448   289.937   u_bank_4.update_byte[0]_reg/CLK
-#   clk_axi     256.455   239.023   273.191   u_axi_regs.ip_min[5]_reg/CLK
+#   clk         266.489   248.974   283.977   u_bank_1.written_data[36]_reg/CLK
+#   clk_axi     254.691   237.007   270.994   u_axi_regs.ip_min[11]_reg/CLK
 set_operating_conditions -analysis_type on_chip_variation
 set_propagated_clock [all_clocks]
 
@@ -62,30 +62,30 @@ set_propagated_clock [all_clocks]
 # three-cycle assertion latency, and there is no hold relation to keep. The
 # zero input delay only gives each path a launching clock; the bound
 # replaces its setup check.
-set_input_delay -clock clk -max 289.937 [get_ports rst_n]
-set_input_delay -clock clk -min 253.448 [get_ports rst_n]
+set_input_delay -clock clk -max 283.977 [get_ports rst_n]
+set_input_delay -clock clk -min 248.974 [get_ports rst_n]
 set_max_delay 891 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_input_delay -clock clk_axi -max 273.191 [get_ports s_axi_aresetn]
-set_input_delay -clock clk_axi -min 239.023 [get_ports s_axi_aresetn]
+set_input_delay -clock clk_axi -max 270.994 [get_ports s_axi_aresetn]
+set_input_delay -clock clk_axi -min 237.007 [get_ports s_axi_aresetn]
 set_max_delay 1782 -ignore_clock_latency -from [get_ports s_axi_aresetn]
 set_false_path -hold -from [get_ports s_axi_aresetn]
 
 # Track input and tag output
 set track_inputs [get_ports {trk_valid trk_data[*]}]
-set_input_delay -clock clk -max 689.937 $track_inputs
-set_input_delay -clock clk -min 253.448 $track_inputs
+set_input_delay -clock clk -max 683.977 $track_inputs
+set_input_delay -clock clk -min 248.974 $track_inputs
 set tag_outputs [get_ports {tag_valid tag_data[*]}]
-set_output_delay -clock clk -max 70.063 $tag_outputs
-set_output_delay -clock clk -min -253.448 $tag_outputs
+set_output_delay -clock clk -max 76.023 $tag_outputs
+set_output_delay -clock clk -min -248.974 $tag_outputs
 
 # AXI4-Lite, on clk_axi. s_axi_aresetn has its bound above.
 set axi_inputs [get_ports -filter "direction == input && name != s_axi_aresetn" s_axi_*]
-set_input_delay -clock clk_axi -max 1163.191 $axi_inputs
-set_input_delay -clock clk_axi -min 239.023 $axi_inputs
+set_input_delay -clock clk_axi -max 1160.994 $axi_inputs
+set_input_delay -clock clk_axi -min 237.007 $axi_inputs
 set axi_outputs [get_ports -filter "direction == output" s_axi_*]
-set_output_delay -clock clk_axi -max 616.809 $axi_outputs
-set_output_delay -clock clk_axi -min -239.023 $axi_outputs
+set_output_delay -clock clk_axi -max 619.006 $axi_outputs
+set_output_delay -clock clk_axi -min -237.007 $axi_outputs
 
 # Scan chains: 0 to 15 on clk through the tile row, 16 on clk_axi. The
 # chains carry no functional data, but their first and last flops are timed
@@ -98,11 +98,11 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 set core_scan_inputs [get_ports $core_scan_inputs]
 set core_scan_outputs [get_ports $core_scan_outputs]
-set_input_delay -clock clk -max 645.937 $core_scan_inputs
-set_input_delay -clock clk -min 253.448 $core_scan_inputs
-set_output_delay -clock clk -max 66.063 $core_scan_outputs
-set_output_delay -clock clk -min -253.448 $core_scan_outputs
-set_input_delay -clock clk_axi -max 985.191 [get_ports {scan_in[16]}]
-set_input_delay -clock clk_axi -min 239.023 [get_ports {scan_in[16]}]
-set_output_delay -clock clk_axi -max 438.809 [get_ports {scan_out[16]}]
-set_output_delay -clock clk_axi -min -239.023 [get_ports {scan_out[16]}]
+set_input_delay -clock clk -max 639.977 $core_scan_inputs
+set_input_delay -clock clk -min 248.974 $core_scan_inputs
+set_output_delay -clock clk -max 72.023 $core_scan_outputs
+set_output_delay -clock clk -min -248.974 $core_scan_outputs
+set_input_delay -clock clk_axi -max 982.994 [get_ports {scan_in[16]}]
+set_input_delay -clock clk_axi -min 237.007 [get_ports {scan_in[16]}]
+set_output_delay -clock clk_axi -max 441.006 [get_ports {scan_out[16]}]
+set_output_delay -clock clk_axi -min -237.007 [get_ports {scan_out[16]}]
