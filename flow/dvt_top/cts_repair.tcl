@@ -390,21 +390,43 @@ dict for {inst_name pins} $sram_insts {
     }
   }
 
-  # The latest net that is early enough, else the earliest
-  set choice [lindex $candidates end]
+  # Each net, early enough for the goal, with the delay stages that bring
+  # it nearest; the net and stages that land nearest the goal win. One
+  # delay stage is worth 25 to 55 ps, so the nearest early net alone can
+  # miss the goal by half a stage: bank 0 once landed at -48.6 ps, and
+  # -32.8 ps once routed, outside the window's -50 ps end.
+  set choice ""
+  set choice_stages 0
+  set choice_error Inf
   foreach candidate $candidates {
     [signal_pin $buffer input] disconnect
     [signal_pin $buffer input] connect $candidate
-    if { [sram_skew $iterm $launch] <= -$sram_early } {
-      set choice $candidate
-      break
+    set before [sram_skew $iterm $launch]
+    if { $before > -$sram_early } {
+      continue
     }
+    lassign [balance [list [signal_pin $buffer input]] [list clk_sram_$sram_index] -1 -$sram_early \
+      [list sram_skew $iterm $launch]] stages step
+    set error [expr { abs([sram_skew $iterm $launch] + $sram_early) }]
+    if { $error < $choice_error } {
+      set choice $candidate
+      set choice_stages $stages
+      set choice_error $error
+    }
+    for { set stage 0 } { $stage < $stages } { incr stage } {
+      remove_delay_stage [signal_pin $buffer input] clk_sram_$sram_index
+    }
+  }
+  if { $choice eq "" } {
+    set choice [lindex $candidates end]
   }
   [signal_pin $buffer input] disconnect
   [signal_pin $buffer input] connect $choice
   set fed [sram_skew $iterm $launch]
-  lassign [balance [list [signal_pin $buffer input]] [list clk_sram_$sram_index] -1 -$sram_early \
-    [list sram_skew $iterm $launch]] stages step
+  for { set stage 0 } { $stage < $choice_stages } { incr stage } {
+    add_delay_stage [signal_pin $buffer input] clk_sram_$sram_index -1
+  }
+  set stages $choice_stages
   set skew [sram_skew $iterm $launch]
   set line [format "%-34s fed from %-28s %+6.1f ps, %d delay stages, %+6.1f ps against %d registers (goal %+.1f)" \
     $inst_name [$choice getName] $fed $stages $skew [llength $launch] -$sram_early]
