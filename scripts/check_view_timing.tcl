@@ -196,7 +196,14 @@ foreach key [concat [dict keys $flat] [dict keys $measured]] {
   }
 }
 
-note [format "%-24s %5s %9s %9s %8s  %s" "group and check" "pins" "flat ps" "views ps" "diff" "worst pin, views"]
+# Each group passes when its worst slack through the views, and the
+# slack at each of its pins, reads no more than the tolerance better than
+# flat timing. The group's worst alone let a view's pessimism at one pin
+# hide optimism at another: the planted 60 ps of optimistic setup
+# (view_setup_optimistic) left the worst of top to u_tile_0 only 2.3 ps
+# better at SS, where the views read scan_in[13] 57.7 ps worse than flat.
+note [format "%-24s %5s %9s %9s %8s  %-28s %8s  %s" "group and check" "pins" "flat ps" "views ps" "diff" \
+  "worst pin, views" "pin diff" "pin of the largest"]
 foreach group $groups {
   foreach timing_check {setup hold} {
     set item "$group $timing_check"
@@ -212,6 +219,8 @@ foreach group $groups {
     set worst_pin ""
     set idle 0
     set problems {}
+    set pin_excess ""
+    set excess_pin ""
     foreach pin $pins {
       set key [list $group $timing_check $pin]
       set flat_state [expr { [dict exists $flat $key] ? [dict get $flat $key] : "missing" }]
@@ -222,6 +231,11 @@ foreach group $groups {
         lappend problems "$pin timed flat, $views_state by the views"
       } elseif { $flat_state eq "unloaded" || $flat_state eq "constant" && $views_state eq "constant" } {
         incr idle
+      }
+      if { [string is double -strict $flat_state] && [string is double -strict $views_state]
+        && ($pin_excess eq "" || $views_state - $flat_state > $pin_excess) } {
+        set pin_excess [expr { $views_state - $flat_state }]
+        set excess_pin $pin
       }
       if { [string is double -strict $flat_state] && ($flat_worst eq "" || $flat_state < $flat_worst) } {
         set flat_worst $flat_state
@@ -242,9 +256,9 @@ foreach group $groups {
       report_item $item 0 "no timed path over $count pins (flat [expr { $flat_worst eq "" ? "none" : $flat_worst }], views [expr { $views_worst eq "" ? "none" : $views_worst }])"
     } else {
       set difference [expr { $views_worst - $flat_worst }]
-      set ok [expr { $difference <= $tolerance }]
-      puts [format "  %-4s  %-24s %5d %9.1f %9.1f %+8.1f  %s" [expr { $ok ? "pass" : "FAIL" }] \
-        $item $count $flat_worst $views_worst $difference $worst_pin]
+      set ok [expr { $difference <= $tolerance && $pin_excess <= $tolerance }]
+      puts [format "  %-4s  %-24s %5d %9.1f %9.1f %+8.1f  %-28s %+8.1f  %s" [expr { $ok ? "pass" : "FAIL" }] \
+        $item $count $flat_worst $views_worst $difference $worst_pin $pin_excess $excess_pin]
       if { !$ok } {
         incr ::failures
       }
