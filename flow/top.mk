@@ -196,6 +196,13 @@ TOP_ECO_SLEW_MARGIN := 5
 # the nearest leaf of its tree. Sign-off holds clock pins to 60 ps at TT,
 # which is about 0.9 of SS.
 TOP_ECO_CLOCK_SLEW := 60
+# A net whose farthest load lies over TOP_ECO_REPEATER_REACH um from its
+# driver, with a load above TOP_ECO_REPEATER_SLEW percent of the slew limit
+# at SS, gets a repeater halfway (flow/dvt_top/eco.tcl, "Slew at the far
+# loads").
+TOP_ECO_REPEATER := BUFx12f_ASAP7_75t_L
+TOP_ECO_REPEATER_REACH := 100
+TOP_ECO_REPEATER_SLEW := 85
 top-final: top-base-final
 	rm -rf $(TOP_ECO_RESULTS)
 	mkdir -p $(TOP_ECO_RESULTS)
@@ -204,7 +211,9 @@ top-final: top-base-final
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/6_0_routed.spef
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
-	$(TOP_ORFS) FLOW_VARIANT=eco ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) RUN_LOG_NAME_STEM=6_0_eco \
+	$(TOP_ORFS) FLOW_VARIANT=eco ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) \
+		ECO_REPEATER=$(TOP_ECO_REPEATER) ECO_REPEATER_REACH=$(TOP_ECO_REPEATER_REACH) \
+		ECO_REPEATER_SLEW=$(TOP_ECO_REPEATER_SLEW) RUN_LOG_NAME_STEM=6_0_eco \
 		RUN_SCRIPT=$(TOP_ROOT)/flow/dvt_top/eco.tcl run
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 

@@ -266,6 +266,94 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Slew at the far loads
+# A long net can keep its driver's own slew inside the goal and still bring
+# its far loads above it through the wire's resistance. On one build a net
+# from the west region to the strip (about 230 um, behind a BUFx16f, which
+# has no larger size) read 344.6 ps at its far load at SS in sign-off,
+# against 320. The slew is read at every load of each net whose farthest
+# load lies more than ECO_REPEATER_REACH um from its driver; over the goal,
+# the net gets a repeater (ECO_REPEATER) halfway to that load, on the
+# nearest row there, which drives the loads past the halfway point. The
+# flow's repair works on estimates before routing, and the sizing above
+# reads driver pins only, so that net reached sign-off; the routed SPEF
+# reads the same 344.6 ps. Loads are held to ECO_REPEATER_SLEW percent of
+# the limit, so that nets near it (three more, at 283 to 316 ps, on that
+# build) get a repeater too.
+set repeater_master [[ord::get_db] findMaster $::env(ECO_REPEATER)]
+if { $repeater_master eq "NULL" } {
+  error "no master $::env(ECO_REPEATER)"
+}
+set repeater_goal [expr { $slew_limit * $::env(ECO_REPEATER_SLEW) / 100.0 }]
+set repeaters 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "SIGNAL" || [string match clk* [$net getName]] } {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" || [[[$driver getInst] getMaster] getType] ne "CORE" } {
+    continue
+  }
+  lassign [iterm_centre $driver] driver_x driver_y
+  set loads {}
+  set far ""
+  set far_distance 0.0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    lassign [iterm_centre $iterm] x y
+    set distance [expr { abs($x - $driver_x) + abs($y - $driver_y) }]
+    lappend loads [list $iterm $distance]
+    if { $distance > $far_distance } {
+      set far $iterm
+      set far_distance $distance
+    }
+  }
+  if { $far eq "" || $far_distance < $::env(ECO_REPEATER_REACH) } {
+    continue
+  }
+  set worst 0.0
+  set worst_pin ""
+  foreach load $loads {
+    set iterm [lindex $load 0]
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set slew [slew_excess $pin_name]
+    if { $slew > $worst } {
+      set worst $slew
+      set worst_pin $pin_name
+    }
+  }
+  if { $worst <= $repeater_goal } {
+    continue
+  }
+  lassign [iterm_centre $far] far_x far_y
+  set x [expr { ($driver_x + $far_x) / 2.0 }]
+  set y [nearest_row_y $x [expr { ($driver_y + $far_y) / 2.0 }]]
+  set name "eco_repeater_$repeaters"
+  set output_net [odb::dbNet_create $block "${name}_out"]
+  set repeater [odb::dbInst_create $block $repeater_master $name]
+  $repeater setLocation [dbu [expr { $x - [microns [$repeater_master getWidth]] / 2.0 }]] [dbu $y]
+  $repeater setPlacementStatus PLACED
+  set moved 0
+  foreach load $loads {
+    lassign $load iterm distance
+    if { $distance > $far_distance / 2.0 } {
+      $iterm disconnect
+      $iterm connect $output_net
+      incr moved
+    }
+  }
+  [signal_pin $repeater input] connect $net
+  [signal_pin $repeater output] connect $output_net
+  say [format "%s: slew %.1f ps at %s against %.1f (goal %.1f), farthest load %.1f um from its driver;\
+    %s %s at (%.1f, %.1f) drives %d of %d loads" [$net getName] $worst $worst_pin $slew_limit \
+    $repeater_goal $far_distance $name [$repeater_master getName] $x $y $moved [llength $loads]]
+  lappend resized $repeater
+  lappend touched_nets $net $output_net
+  incr repeaters
+}
+
 # Legalize and reroute
 
 if { [llength $touched_nets] == 0 && [llength $resized] == 0 } {
