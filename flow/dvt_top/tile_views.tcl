@@ -220,7 +220,21 @@ set model_in [open $nominal_model r]
 set lines [split [read -nonewline $model_in] "\n"]
 close $model_in
 set clock_names [lmap port $clock_ports { get_full_name $port }]
+# A pin's timing groups are written in order of their related pin: with two
+# clocks, write_timing_model wrote rst_n's clk and clk_axi arcs of the top
+# in either order from the same database, so the views of two builds did
+# not compare equal. Tcl's lsort is stable, which keeps each clock's own
+# groups in the order written.
+proc flush_timing { patched_var pending_var } {
+  upvar $patched_var patched $pending_var pending
+  foreach entry [lsort -index 0 $pending] {
+    lappend patched {*}[lindex $entry 1]
+  }
+  set pending {}
+}
+
 set patched {}
+set pending {}
 set groups {}
 set pin ""
 set timing {}
@@ -231,12 +245,14 @@ foreach line $lines {
     if { [string index $text end] eq "\{" } {
       incr depth
     } elseif { $text eq "\}" && [incr depth -1] == 0 } {
+      set related ""
+      regexp {related_pin : "([^"]+)"} [join $timing "\n"] -> related
       if { [regexp {timing_type : (setup|hold)_} [join $timing "\n"]] } {
-        lappend patched {*}[constraint_group $pin $timing $derated $nominal]
+        lappend pending [list $related [constraint_group $pin $timing $derated $nominal]]
       } elseif { [regexp {timing_type : (rising|falling)_edge} [join $timing "\n"]] } {
-        lappend patched {*}[output_groups $pin $timing $arrivals]
+        lappend pending [list $related [output_groups $pin $timing $arrivals]]
       } else {
-        lappend patched {*}$timing
+        lappend pending [list $related $timing]
       }
       set timing {}
     }
@@ -247,6 +263,7 @@ foreach line $lines {
     set depth 1
     continue
   }
+  flush_timing patched pending
   lappend patched $line
   if { [regexp {^(\w+)\s*\(\s*"?([^"]*?)"?\s*\)\s*\{$} $text -> kind name] } {
     lappend groups $kind
@@ -259,6 +276,7 @@ foreach line $lines {
     lappend patched [format "%smax_transition : %.1f;" [string range $line 0 end-[string length $text]] $slew_limit]
   }
 }
+flush_timing patched pending
 set model_out [open $model w]
 puts $model_out [join $patched "\n"]
 close $model_out
