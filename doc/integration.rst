@@ -14,6 +14,12 @@ come from those runs and from the project's own checks on the same databases (ru
 record "release 1.1"), and each names its run. One of those checks, ``make
 check-view-timing``, fails on these databases (see `Tile timing views`_).
 
+The hand-off views committed at this commit (``handoff/``) are not those of release
+1.1: the tile's come from run record "dvt_tile routing 4", which is signed off and on
+which check-view-timing passes, and the top's from run B of run record "dvt_top
+routing 5", which failed sign-off on one slew. The figures in these notes remain
+those of release 1.1 unless they name another run.
+
 
 Hand-off views
 ==============
@@ -194,7 +200,10 @@ the top's functional SDC.
 both netlists and sign-off's parasitics and then through the views, and compares the
 worst slack of every boundary group: the top into each tile, each channel, and tile 7
 into the top. A group fails when the views read it more than 3 ps better than flat
-timing, or when a pin that flat timing times has no arc in the view. The views may
+timing, when any one of its pins reads more than 3 ps better through the views (since
+commit bd1e778: the group's worst alone let the views' pessimism at one pin hide a
+planted optimism at another), or when a pin that flat timing times has no arc in the
+view. The views may
 read worse, and they do where the slew range or the clock's range is wide of the
 top's real slews.
 

@@ -9,10 +9,15 @@ SIGNOFF PASS from the installed ``signoff`` command (version 1.6d), also with th
 release bars (``signoff run --release``). The figures below come from the run records
 "dvt_tile routing 3", "dvt_top routing 4" and "release 1.1".
 
-The release is not complete. One of the project's own checks fails: at FF the tile's
-views read tile 7's ``scan_out`` paths to the top 3.6 ps (func) and 22.1 ps (shift)
-better than flat timing, against a tolerance of 3 ps (``signoff/pending``). And
-``make signoff`` has not yet rebuilt release 1.1 from a clean checkout.
+The release is not complete. On release 1.1's databases one of the project's own
+checks failed: at FF the tile's views read tile 7's ``scan_out`` paths to the top
+3.6 ps (func) and 22.1 ps (shift) better than flat timing, against a tolerance of 3 ps.
+The work after commit 2a01b36 fixes that at its cause, in the tile's scan stitch (run
+record "dvt_tile routing 4"), and with it builds the top again (run record "dvt_top
+routing 5"). The tile so built gives SIGNOFF PASS in full and with the release bars;
+the top's first two builds failed sign-off, and the third, with repeaters added by the
+ECO stage, was still routing at the commit of these notes. ``make signoff`` has not
+yet run to its end from a clean checkout (run record "make signoff 3").
 
 Changes in 1.1
 --------------
@@ -225,9 +230,10 @@ Known limitations
 -----------------
 
 - check-view-timing fails on the databases of 1.1, as above. The chains end where
-  their last clock group ends, and each chain's output buffer sits beside its last
-  flop, up to about 88 um from its ``scan_out`` pin. The buffer is to move beside its
-  port, with both levels built again.
+  their last clock group ends, and each chain's output buffer sat beside its last
+  flop, up to about 88 um from its ``scan_out`` pin. Commit d00f4ee moves the buffer
+  beside its port, and on the tile so built the check passes (run record "dvt_tile
+  routing 4"); the top built with that tile is not yet signed off.
 
 - The SRAM models have a typical Liberty view only. Their delays are derated by 10%
   and their setup and hold checks by 1.5 and 1.2 at every corner (the specification's
@@ -249,4 +255,6 @@ Known limitations
 Pending rows
 ------------
 
-``signoff/pending`` is empty.
+``signoff/pending`` was empty for the sign-off runs of release 1.1. At the commit of
+these notes it lists the top's electrical, rebuilt and record items, for the top of
+run record "dvt_top routing 5", which is not yet signed off.

@@ -478,10 +478,14 @@ inverter after it take only about 55 ps there, and the 8 ps of uncertainty and t
 flow's hold margin come on top. The top of release 1.0.1 had about 2,550 hold
 buffers at these pins, while the same pins kept +114.6 ps of setup at SS.
 
-The tree step feeds each SRAM's clock buffer from the net on the path from its
-region's tap to the nearest register leaf that is the latest to be early enough, and
-then adds delay buffers in front of it until the skew is nearest 70 ps at SS
-(``CLOCK_SRAM_EARLY``). The SRAM's own feed is mostly wire from higher in the tree,
+The tree step gives each SRAM a clock buffer of its own and tries it on every net of
+the path from its region's tap (and the H-tree net that feeds the tap) down to the
+nearest register leaf. On each net that is at least 70 ps early at SS
+(``CLOCK_SRAM_EARLY``) it adds the delay buffers that bring the skew nearest 70 ps,
+and the net and delay buffers that land nearest win. A delay buffer is worth 25 to
+55 ps, so taking the first early net alone could miss the goal by half of one: on one
+build bank 0 came out 48.6 ps ahead after the tree and 32.8 ps ahead routed, outside
+the window below. The SRAM's own feed is mostly wire from higher in the tree,
 while the registers' paths are mostly buffers, so the skew at FF is about two thirds
 of that at SS. The routed top must have every SRAM clock pin within these windows
 ahead of the mean clock arrival of its launching registers:

@@ -178,3 +178,53 @@ area of the level's own logic.
      - 0 (beyond stock-block rules)
      - as route 3 run B and route 4
      - release_1_1.rst
+   * - route 4
+     - dvt_tile
+     - final GDS, scan output buffers beside their ports, SIGNOFF PASS (record and release)
+     - +56.9
+     - 0
+     - +3.6 (FF), +20.9 (SS)
+     - 0
+     - 0 (beyond stock-block rules)
+     - 2,492.8, 375 hold buffers
+     - dvt_tile_route_4.rst
+   * - route 5, run A
+     - dvt_top
+     - final GDS with 10 ps more input hold margin; SIGNOFF FAIL (faults: bank 0's SRAM clock outside its window, view fault not caught)
+     - +47.8
+     - 0
+     - +6.4 (FF), +24.5 (SS)
+     - 0
+     - 0 (beyond stock-block rules)
+     - 2,404.0, 1,208 hold buffers
+     - dvt_top_route_5.rst
+   * - route 5, run B
+     - dvt_top
+     - final GDS with SRAM feeds nearest their goal; SIGNOFF FAIL (one slew of 344.6 ps against 320; faults copied during an ECO rerun)
+     - +39.4
+     - 0
+     - +6.2 (FF), +27.5 (SS)
+     - 0
+     - 0 (beyond stock-block rules)
+     - 2,405.1, 1,208 hold buffers
+     - dvt_top_route_5.rst
+   * - route 5, run C
+     - dvt_top
+     - ECO stage with four repeaters on run B's database; routing not finished at the commit of this row
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - not measured
+     - dvt_top_route_5.rst
+   * - make signoff 3
+     - both
+     - clean clones rebuilt the tile and the top (runs A and B) to the work tree's databases; tile SIGNOFF PASS there; not run to its end on one commit
+     - as route 4 / route 5
+     - 0
+     - as route 4 / route 5
+     - 0
+     - as route 4 / route 5
+     - as route 4 / route 5
+     - make_signoff_3.rst

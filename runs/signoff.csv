@@ -1,18 +1,18 @@
 name,figure,value
 dvt_tile,bench_event_cycles,463
 dvt_tile,bench_jet_latency_cycles,58
-dvt_tile,cell_area_um2,2494.59
+dvt_tile,cell_area_um2,2492.77
 dvt_tile,core_area_um2,4313.35
 dvt_tile,die_area_um2,4618.94
 dvt_tile,excepted_endpoints,0
 dvt_tile,exceptions,4
-dvt_tile,hold_slack_ns,0.004351
+dvt_tile,hold_slack_ns,0.003621
 dvt_tile,period_ns,0.891
-dvt_tile,power_mw,6.39844
-dvt_tile,setup_slack_ns,0.053005
+dvt_tile,power_mw,6.39998
+dvt_tile,setup_slack_ns,0.056886
 dvt_tile,synth_cells,17186
 dvt_tile,timed_endpoints,6482
-dvt_tile,wire_length_um,59749.8
+dvt_tile,wire_length_um,59743.3
 dvt_top,bench_event_cycles,463
 dvt_top,bench_jet_latency_cycles,58
 dvt_top,cell_area_um2,2385.4

@@ -14,13 +14,26 @@ for no function: hold buffers are fixed at their causes (the SRAMs are clocked a
 their registers, the chains are stitched by clock group, the hold margin is kept where
 flat timing needs it), the tile's outline follows its measured growth, and the top's
 outline is derived from what it holds. The RTL, the targets and the testbench are those
-of 1.0.1. Both levels give **SIGNOFF PASS** from the installed `signoff` command
-(version 1.6d), also with the release bars (`signoff run --release`). Release 1.1 is
-not complete: one own check fails (`make check-own`, check-view-timing, listed in
-signoff/pending) and `make signoff` from a clean checkout has not been run on it. The
-figures below come from the databases built from commit 29f341b and the top's ECO
-stage of commit 2a01b36 (run records "dvt_tile routing 3", "dvt_top routing 4" and
-"release 1.1"). Release 1.0.1 stays buildable from commit 0b2bfcf (doc/release.rst).
+of 1.0.1. Both levels gave **SIGNOFF PASS** from the installed `signoff` command
+(version 1.6d), also with the release bars (`signoff run --release`), on the databases
+of commits 29f341b and 2a01b36 (run records "dvt_tile routing 3", "dvt_top routing 4"
+and "release 1.1"); the figures in the table below come from those runs unless a row
+names another.
+
+Release 1.1 is not complete, and this commit is not a signed-off state of the top.
+The work after 2a01b36 (commits d00f4ee to 772a965) fixes what release 1.1 left open:
+the tile's chains now end on buffers beside their `scan_out` pins, which makes
+check-view-timing pass (run record "dvt_tile routing 4"); that check now also compares
+each pin; the top keeps 10 ps more hold margin at its inputs; each SRAM's clock feed is
+chosen nearest its goal; the top's ECO stage adds repeaters on long nets with a high
+slew at their far loads; and each view's timing groups are written in a fixed order.
+The tile at this commit gives SIGNOFF PASS in full (`--record`) and with `--release`.
+The top built by this commit (run record "dvt_top routing 5", run C) had not finished
+its ECO stage's routing at the time of this commit; its two earlier builds failed
+sign-off (runs A and B of that record), and `signoff/pending` lists what is open at
+the top. `make signoff` from a clean checkout rebuilt both levels to the same
+databases as the work tree, but has not run to its end on one commit (run record
+"make signoff 3").
 
 ## Targets and measured results
 
@@ -29,7 +42,7 @@ stage of commit 2a01b36 (run records "dvt_tile routing 3", "dvt_top routing 4" a
 | core clock at SS, 0.63 V, 100 C | 0.891 ns (1.122 GHz) | tile +53.0 ps, top +60.4 ps setup at SS, routed, sign-off's extraction | dvt_tile routing 3, dvt_top routing 4 |
 | hold at every corner | >= 0 | tile +4.4 ps at FF, +22.6 ps at SS; top +0.9 ps at FF, +2.4 ps at SS (both from `scan_in[6]` to the scan input of the first flop of its chain) | the same |
 | across the hierarchy | every channel and boundary | flat timing of both netlists: channels >= 437.4 ps setup at SS and >= 44.0 ps hold at FF; top to tile 0 420.1 ps setup at SS and 19.4 ps hold at FF; tile 7 to top 459.6 ps setup at SS and 33.1 ps hold at FF | check-flat-timing, dvt_top routing 4 |
-| tile views against flat timing | (the hand-off's) | **fails**: at FF the views read tile 7's `scan_out` paths to the top better than flat timing, by 3.6 ps in func and 22.1 ps in shift (tolerance 3 ps); every other group at both corners in both modes passes (listed in signoff/pending) | check-view-timing, dvt_top routing 4 |
+| tile views against flat timing | (the hand-off's) | passes at both corners in both modes, per group and per pin, on the tile of routing 4 with the top of routing 5 run A (no pin reads better through the views than flat); on release 1.1's databases it failed at FF on tile 7's `scan_out` paths (3.6 ps func, 22.1 ps shift, tolerance 3 ps) | check-view-timing, dvt_tile routing 4 |
 | uncertainty | setup 27 ps, hold 8 ps | in every SDC; sign-off sdc passes at both levels | both sign-offs |
 | port budgets | trk_ 400 ps in, tag_ 360 ps out, s_axi_ 890 ps each way | met: setup at SS trk_ +235.2, tag_ +294.3, s_axi_ +269.0 in and +621.5 out; hold at FF +9.4, +32.0, +10.6 and +53.5 ps | dvt_top routing 4 |
 | SRAM check margin | setup x1.5, hold x1.2 (specification, "SRAM timing margin") | SRAM pins: setup +138.1 ps at SS, hold +14.2 ps at FF and +84.3 ps at SS | dvt_top routing 4 |
@@ -73,6 +86,9 @@ freeze, at commit fe15cf6, rewrote two constructs that Icarus could not read. Cl
   check-clock measures and a planted late SRAM clock fails; hold buffers counted by
   `make check-hold-buffers`, with a planted fault; the top's ECO stage moves a register
   whose clock pin slew is over 60 ps at SS to the nearest leaf of its tree.
+- The tree script's fixed clock buffers step east past a tap or another fixed cell
+  (commit 69c4a04); tried by placing a buffer on a tap of a placed top, and not needed
+  by any build since.
 - `make handoff` writes the hand-off of both levels, and its text views are committed in
   handoff/, which sign-off compares with each build.
 - Each own check has a planted fault in the top's sign-off configuration, and sign-off's
@@ -83,26 +99,31 @@ freeze, at commit fe15cf6, rewrote two constructs that Icarus could not read. Cl
 
 Open and weaknesses:
 
-- check-view-timing fails at FF: the tile's views read tile 7's `scan_out` paths to
-  the top 3.6 ps (func) and 22.1 ps (shift) better than flat timing, against a
-  tolerance of 3 ps, on setup paths with more than 600 ps of slack. The chains now end
-  wherever their last clock group ends, and the stitch puts each chain's output buffer
-  beside its last flop, so the net from the buffer to the `scan_out` pin runs up to
-  about 88 um inside the tile (in 1.0.1 the buffer sat beside the pin). The fix, the
-  buffer placed beside its port, needs the tile and the top built again.
-- `make signoff` from a clean checkout has not been run on release 1.1; the databases
-  were built in a work tree (the tile in `build/`, the top with its ECO stage rerun in a
-  copy of its work folder). Release 1.0.1's clean rebuild reproduced its databases
-  exactly (run record "make signoff 2").
-- The top's hold margin is +0.9 ps at FF and +2.4 ps at SS, on the path from
-  `scan_in[6]` to the first flop of its chain (+8.3 ps at FF in 1.0.1); the tile's is
-  +4.4 ps at FF.
-- Bank 7's SRAM clock is 93.9 ps ahead of its registers at SS, 1.1 ps inside the
-  window's upper end, which was derived again after the first window's 90 ps failed
-  it (run record "dvt_top routing 4"); its pins keep +228.8 ps of setup there.
-- The tree step's clock roots are placed at fixed rows of the strip. In a first attempt
-  at the old outline on the smaller tile, one root landed on a tap cell and the tree step
-  stopped (run record "dvt_top routing 4"); the script does not yet avoid taps.
+- The top at this commit is not signed off. Routing 5 run A failed the faults item
+  (bank 0's SRAM clock 32.8 ps ahead at SS, outside its window, and the planted
+  optimistic view not caught by the group-only comparison); run B failed one slew
+  (`place2164/A`, 344.6 ps at SS against 320) and two faults whose copies were taken
+  while its ECO stage was being rerun. Run C adds four repeaters in the ECO stage; its
+  routing went through two `DRT-1231` rounds, about 15 minutes each, and had not
+  finished at this commit. `signoff/pending` lists the top's electrical, rebuilt and
+  record items.
+- `make check-own` and `signoff run --release` of the top have not been run at this
+  commit. check-view-timing, run alone on the tile of routing 4 with the top of
+  routing 5 run A, passes at both corners in both modes, per group and per pin.
+- `make signoff` from a clean checkout has not run to its end on one commit (run
+  record "make signoff 3"); its clones rebuilt the databases of the work tree exactly.
+- In routing 5 run B four SRAMs are clocked through four to seven delay buffers in a
+  chain from the H-tree, which the nearest-goal choice prefers over a net lower down
+  that lands further from the goal; the clock skew at SS rose to 78.4 ps (59.5 ps in
+  routing 4, limit 100) and setup to +39.4 ps, neither traced to its cause yet.
+- The top's ECO stage reroutes only the changed nets, and the router stops with
+  `DRT-1231` on untouched scan inputs beside them, each stop costing a fresh start.
+- The top's hold margin in release 1.1 is +0.9 ps at FF and +2.4 ps at SS, on the path
+  from `scan_in[6]` to the first flop of its chain; with 10 ps more input margin
+  (routing 5, runs A and B) the worst hold is +6.2 to +6.4 ps at FF, inside the top.
+- Bank 7's SRAM clock in release 1.1 is 93.9 ps ahead of its registers at SS, 1.1 ps
+  inside the window's upper end (run record "dvt_top routing 4"); in routing 5 run B
+  every SRAM lies between 59.8 and 74.4 ps.
 - The top's mutant run leaves three control survivors (99, 102, 103), and sign-off
   sets aside mutants 22 (row V2) and 27 (an event buffer's chip enable, idle pins
   only). The tile's leaves mutant 29, and at a release, where only the top-level
