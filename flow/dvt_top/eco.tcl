@@ -394,8 +394,12 @@ if { [llength $touched_nets] == 0 && [llength $resized] == 0 } {
 
   # Only the changed nets lose their wires and are routed again. The router
   # can stop with DRT-1231 (a pin without an access point) on a net that no
-  # change touched, beside a moved cell. That net is then routed again too,
-  # and named in the report.
+  # change touched, beside a changed one. Routing that net again as well and
+  # starting afresh cost about 15 minutes a round on routing 5 run C, and
+  # each round found another scan input (its violations grew from 361 to 688
+  # at the first pass), so after one such stop every signal net outside the
+  # clock tree loses its wires and the whole die is routed again on the
+  # global routes, as the ECO of release 1.0 did in 20 minutes.
   foreach net $touched_nets {
     set wire [$net getWire]
     if { $wire ne "NULL" } {
@@ -407,33 +411,25 @@ if { [llength $touched_nets] == 0 && [llength $resized] == 0 } {
   if { [env_var_exists_and_non_empty OR_SEED] } {
     lappend route_args -or_seed $::env(OR_SEED)
   }
-  set retries 0
-  while { 1 } {
-    utl::teeStringBegin
-    set failed [catch { detailed_route {*}$route_args } message]
-    set route_log [utl::teeStringEnd]
-    if { !$failed } {
-      break
-    }
-    if { ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]
-      || [incr retries] > 5 } {
+  utl::teeStringBegin
+  set failed [catch { detailed_route {*}$route_args } message]
+  set route_log [utl::teeStringEnd]
+  if { $failed } {
+    if { ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name] } {
       error "detailed_route stopped: $message"
     }
-    set slash [string last / $pin_name]
-    set inst_name [string range $pin_name 0 [expr { $slash - 1 }]]
-    set inst [$block findInst $inst_name]
-    if { $inst eq "NULL" } {
-      set inst [$block findInst [string map {\\ ""} $inst_name]]
+    set rerouted 0
+    foreach net [$block getNets] {
+      if { [$net getSigType] ne "SIGNAL" || [string match clk* [$net getName]] } {
+        continue
+      }
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+      }
     }
-    if { $inst eq "NULL" } {
-      error "DRT-1231 names $pin_name, which is not in the database"
-    }
-    set net [[$inst findITerm [string range $pin_name [expr { $slash + 1 }] end]] getNet]
-    say "DRT-1231: $pin_name has no access point; its net [$net getName], which the ECO did not change, is routed again"
-    if { [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-    lappend touched_nets $net
+    say "DRT-1231: $pin_name has no access point; $rerouted signal nets outside the clock tree lose their wires and are routed again"
+    detailed_route {*}$route_args
   }
   set rounds 0
   while { [check_antennas] && $rounds < 3 } {
