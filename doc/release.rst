@@ -15,7 +15,7 @@ checks failed: at FF the tile's views read tile 7's ``scan_out`` paths to the to
 The work after commit 2a01b36 fixes that at its cause, in the tile's scan stitch (run
 record "dvt_tile routing 4"), and with it builds the top again (run record "dvt_top
 routing 5"). The tile so built gives SIGNOFF PASS in full and with the release bars;
-the top's first two builds failed sign-off, and the third, with repeaters added by the
+the top's first two builds failed sign-off, and the next, with repeaters added by the
 ECO stage, was still routing at the commit of these notes. ``make signoff`` has not
 yet run to its end from a clean checkout (run record "make signoff 3").
 

@@ -78,8 +78,8 @@ ECO stage was being run again in the work tree, with its results folder emptied
 (channel_detour: no SPEF of the top; scan_enable_open: no database); both passed on
 the same databases in run A and in run C.
 
-Run C (commit 6738761): the ECO stage
--------------------------------------
+Runs C and D (commits 6738761 and 5ec4305): the ECO stage
+---------------------------------------------------------
 
 The ECO stage now reads the slew at every load of each net whose farthest load lies
 more than 100 um from its driver and, where one is above 85% of the limit at SS, puts a
@@ -99,10 +99,15 @@ The stage routes only the changed nets. Its detailed route stopped twice with
 ``DRT-1231`` on a scan input that no change touched, beside a repeater's neighbours
 (``u_bank_0.read_data[58]_reg/SI``, then ``u_bank_1.read_data[61]_reg/SI``); each time
 the stage routed that pin's net again too and started the router afresh, about 15
-minutes a round. The third round was still running when this record was written, so
-run C has no sign-off yet. The same rounds came out of the clean checkout (run record
-"make signoff 3"). Routing every signal net again, as the ECO of release 1.0 did, took
-20 minutes there and avoids these rounds; it is the next step if the rounds go on.
+minutes a round. In the third round the router's first pass ended with 688
+violations (361 and 523 in the first two), and run C was stopped there, unsigned. The
+same rounds came out of the clean checkout (run record "make signoff 3").
+
+Commit 5ec4305 changes the stage's answer to such a stop: after one, every signal net
+outside the clock tree loses its wires and the whole die is routed again on the
+global routes, as the ECO of release 1.0 did in 20 minutes. Run D, the ECO stage of
+that commit on run B's database, was started at 12:56 UTC and was still running at
+the commit of this record; it has no sign-off.
 
 Results so far
 --------------

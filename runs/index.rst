@@ -210,7 +210,7 @@ area of the level's own logic.
      - dvt_top_route_5.rst
    * - route 5, run C
      - dvt_top
-     - ECO stage with four repeaters on run B's database; routing not finished at the commit of this row
+     - ECO stage with four repeaters on run B's database; stopped after three DRT-1231 rounds (run D, with a full reroute after the first, still running at the commit of this row)
      - not timed
      - not timed
      - not timed

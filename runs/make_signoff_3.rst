@@ -38,8 +38,8 @@ had failed a slew in the work tree.
 The clone was then fast-forwarded to 772a965 and ran ``make top-final top-bumps
 handoff`` again, which reruns only the ECO stage (with the repeaters of commit 6738761)
 and what follows. Its ECO stage went through the same ``DRT-1231`` rounds as the work
-tree's (run record "dvt_top routing 5", run C) and was still routing when this record
-was written.
+tree's (run record "dvt_top routing 5", run C), stopping at the same two scan inputs,
+and was stopped with run C.
 
 Not done: ``make signoff`` from a clean checkout, in one run on one commit, to the end
 of ``make check-own``.

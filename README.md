@@ -28,7 +28,7 @@ each pin; the top keeps 10 ps more hold margin at its inputs; each SRAM's clock 
 chosen nearest its goal; the top's ECO stage adds repeaters on long nets with a high
 slew at their far loads; and each view's timing groups are written in a fixed order.
 The tile at this commit gives SIGNOFF PASS in full (`--record`) and with `--release`.
-The top built by this commit (run record "dvt_top routing 5", run C) had not finished
+The top built by this commit (run record "dvt_top routing 5", run D) had not finished
 its ECO stage's routing at the time of this commit; its two earlier builds failed
 sign-off (runs A and B of that record), and `signoff/pending` lists what is open at
 the top. `make signoff` from a clean checkout rebuilt both levels to the same
@@ -104,9 +104,10 @@ Open and weaknesses:
   optimistic view not caught by the group-only comparison); run B failed one slew
   (`place2164/A`, 344.6 ps at SS against 320) and two faults whose copies were taken
   while its ECO stage was being rerun. Run C adds four repeaters in the ECO stage; its
-  routing went through two `DRT-1231` rounds, about 15 minutes each, and had not
-  finished at this commit. `signoff/pending` lists the top's electrical, rebuilt and
-  record items.
+  routing went through three `DRT-1231` rounds, about 15 minutes each, and was stopped.
+  Run D (commit 5ec4305) reroutes every signal net after the first such stop; it was
+  still running at this commit. `signoff/pending` lists the top's electrical, rebuilt
+  and record items.
 - `make check-own` and `signoff run --release` of the top have not been run at this
   commit. check-view-timing, run alone on the tile of routing 4 with the top of
   routing 5 run A, passes at both corners in both modes, per group and per pin.
@@ -116,8 +117,10 @@ Open and weaknesses:
   chain from the H-tree, which the nearest-goal choice prefers over a net lower down
   that lands further from the goal; the clock skew at SS rose to 78.4 ps (59.5 ps in
   routing 4, limit 100) and setup to +39.4 ps, neither traced to its cause yet.
-- The top's ECO stage reroutes only the changed nets, and the router stops with
-  `DRT-1231` on untouched scan inputs beside them, each stop costing a fresh start.
+- The top's ECO stage routed only the changed nets, and the router stopped with
+  `DRT-1231` on untouched scan inputs beside them, each stop costing a fresh start;
+  since commit 5ec4305 one such stop leads to a reroute of every signal net outside
+  the clock tree, which has not yet completed on a build.
 - The top's hold margin in release 1.1 is +0.9 ps at FF and +2.4 ps at SS, on the path
   from `scan_in[6]` to the first flop of its chain; with 10 ps more input margin
   (routing 5, runs A and B) the worst hold is +6.2 to +6.4 ps at FF, inside the top.
