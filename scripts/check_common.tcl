@@ -103,3 +103,28 @@ proc load_parasitics { check spef } {
   estimate_parasitics -placement
   return "estimate: parasitics from placement"
 }
+
+# OpenSTA passes no clock edge through an ASAP7 ICG whose test enable (SE)
+# is held at 1, so in shift mode, where scan_mode holds every gate's SE at
+# 1, the registers behind the clock gates get no clock and their paths go
+# untimed (sign-off times them). Holding those SE pins at 0 for the session
+# lets the clock through on the gate's other arcs, whose condition is then
+# the free functional enable, as in func mode; nothing else in the design
+# reads SE. Routing 5 run F put top hold buffers on two scan connections
+# from tile 5 to tile 6, each launched behind a gate of tile 5, and the
+# flat side of check-view-timing read no path over them in shift mode
+# while the views did. Returns the number of pins so held.
+proc clock_through_test_enabled_gates {} {
+  set held {}
+  foreach gate [get_cells -quiet -hierarchical -filter "ref_name=~ICG*"] {
+    set pin [get_pins -quiet [get_full_name $gate]/SE]
+    if { $pin ne "" && [sta::pin_sim_logic_value $pin] eq "1" } {
+      lappend held $pin
+    }
+  }
+  if { [llength $held] > 0 } {
+    set_case_analysis 0 $held
+    note "[llength $held] clock gates have their test enable held at 1 by the SDC; held at 0 here so that the clock reaches their registers"
+  }
+  return [llength $held]
+}

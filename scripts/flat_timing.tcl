@@ -29,6 +29,7 @@ read_verilog $top_netlist
 link_design dvt_top
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+clock_through_test_enabled_gates
 
 read_spef $::env(FLAT_TOP_SPEF)
 set tiles {}
