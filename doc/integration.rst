@@ -8,17 +8,11 @@ SRAM macros, and it runs at 1.122 GHz. Its ports, registers and behaviour are
 specified in the Mahanadi-DVT interface, and its design in the Mahanadi-DVT
 specification. These notes cover what the chip must provide and what it gets.
 
-Both levels pass sign-off at the specification's outline (run B of run record
-"dvt_tile routing 3", and run record "dvt_top routing 4"). Figures marked as measured
-come from those runs and from the project's own checks on the same databases (run
-record "release 1.1"), and each names its run. One of those checks, ``make
-check-view-timing``, fails on these databases (see `Tile timing views`_).
-
-The hand-off views committed at this commit (``handoff/``) are not those of release
-1.1: the tile's come from run record "dvt_tile routing 4", which is signed off and on
-which check-view-timing passes, and the top's from run B of run record "dvt_top
-routing 5", which failed sign-off on one slew. The figures in these notes remain
-those of release 1.1 unless they name another run.
+Both levels pass sign-off at the specification's outline: the tile of run record
+"dvt_tile routing 4" and the top of run F in run record "dvt_top routing 5" (release
+1.1, run record "release 1.1"). Figures marked as measured come from those runs and
+from the project's own checks on the same databases, and each names its run. The
+hand-off views committed in ``handoff/`` are those of these databases.
 
 
 Hand-off views
@@ -75,8 +69,8 @@ found on one side only fails the check, as does a missing or unreadable file. Si
 the check reads sign-off's reports, ``make signoff`` runs it in ``make check-own``
 after both levels' sign-off runs.
 
-On the present databases (run records "dvt_tile routing 3" and "dvt_top routing 4",
-checked in run record "release 1.1") every level, mode and corner passes, with a
+On the present databases (run records "dvt_tile routing 4" and "dvt_top routing 5",
+run F, checked in run record "release 1.1") every level, mode and corner passes, with a
 largest difference of 0.001 ps in each. The differences come from the clock arrivals,
 which the SDC files give to 0.001 ps, and from the rounding of both reports. The worst
 slacks are sign-off's, in ps:
@@ -84,18 +78,18 @@ slacks are sign-off's, in ps:
 ==========  =====  =======  ==========  ===========  ==========
 Level       Mode   Corner   Port paths  Worst setup  Worst hold
 ==========  =====  =======  ==========  ===========  ==========
-dvt_tile    func   slow     580         120.781      25.085
-dvt_tile    func   typical  580         212.660      16.662
-dvt_tile    func   fast     580         264.197      14.078
-dvt_tile    shift  slow     580         2174.781     25.085
-dvt_tile    shift  typical  580         2266.660     16.662
-dvt_tile    shift  fast     580         2318.197     14.078
-dvt_top     func   slow     550         219.219      2.402
-dvt_top     func   typical  549         302.422      2.695
-dvt_top     func   fast     558         340.762      0.875
-dvt_top     shift  slow     1033        2376.988     2.402
-dvt_top     shift  typical  1033        2551.279     2.695
-dvt_top     shift  fast     1042        2648.351     0.875
+dvt_tile    func   slow     580         123.217      20.906
+dvt_tile    func   typical  580         213.856      16.448
+dvt_tile    func   fast     580         264.900      11.197
+dvt_tile    shift  slow     580         2177.217     20.906
+dvt_tile    shift  typical  580         2267.856     16.448
+dvt_tile    shift  fast     580         2318.900     11.197
+dvt_top     func   slow     547         243.067      27.513
+dvt_top     func   typical  553         308.602      20.414
+dvt_top     func   fast     570         342.878      14.079
+dvt_top     shift  slow     1031        2364.983     27.513
+dvt_top     shift  typical  1037        2544.245     20.414
+dvt_top     shift  fast     1054        2645.589     14.079
 ==========  =====  =======  ==========  ===========  ==========
 
 The top's count changes with the corner because some endpoints' worst path starts at
@@ -156,12 +150,18 @@ outside the tile on each side, with minimum delays of 20 ps on inputs and -25 ps
 outputs, counted from the tile's mean clock arrival at its port flops. The top's clock
 tree must therefore bring the mean arrivals of adjacent tiles within 13 ps of each
 other. The Mahanadi-DVT specification derives these budgets in its section "Tile
-port budgets". Inside the routed tile the clock reaches its flops 159.0 to 212.2 ps
+port budgets". Inside the routed tile the clock reaches its flops 160.2 to 212.1 ps
 after the clock pin at SS in the tile's slow view. Sign-off, with the SDC's driving
-cell, measures a mean arrival of 200.3 ps and a skew of 26.9 ps at SS (run record
-"dvt_tile routing 3"). In the signed-off top the eight tile pins are reached within
-4.6 ps of each other (167.2 to 171.8 ps at SS with sign-off's parasitics, ``make
-check-clock``, run record "release 1.1").
+cell, measures a mean arrival of 202.2 ps and a skew of 26.1 ps at SS (run record
+"dvt_tile routing 4"). In the signed-off top of release 1.1 (routing 5 run F) the
+eight tile pins are reached at 199.5, 199.3, 182.2, 182.0, 176.8, 176.6, 193.2 and
+193.1 ps at SS, west to east, with sign-off's parasitics (``make check-clock``, run
+record "dvt_top routing 5"). Tiles 1 and 2 lie 17.1 ps apart and tiles 5 and 6
+16.6 ps, with tile 6 the later: the 13 ps is not met there. Flat timing of both
+netlists, which is the reference, closes every channel: the worst is the channel from
+tile 5 to tile 6, with +36.9 ps of hold at FF and +102.1 ps at SS (``make
+check-flat-timing``). The cause is traced in that run record ("The clock skew"), and
+no own check tests the 13 ps.
 ``make check-flat-timing`` times the two levels together from their netlists and
 parasitics.
 
@@ -207,39 +207,42 @@ view. The views may
 read worse, and they do where the slew range or the clock's range is wide of the
 top's real slews.
 
-On the signed-off databases (run records "dvt_tile routing 3" and "dvt_top routing
-4", checked in run record "release 1.1"), every group passes at the slow corner in
-both modes. At the fast corner tile 7's setup into the top fails in both modes, and
-every other group passes. In the functional mode:
+On the signed-off databases (run records "dvt_tile routing 4" and "dvt_top routing
+5", run F), every group passes at both corners in both modes, and no pin reads more
+than 3 ps better through the views (``make check-view-timing`` at commit 7f79e5d; run
+record "dvt_top routing 5", "Own checks on run F"). In the functional mode:
 
 ====================================  ======  =====  =====  =================
 Group and check                       Corner  Flat   Views  Views minus flat
 ====================================  ======  =====  =====  =================
-top to ``u_tile_0``, setup            SS      420.1  365.6  -54.5
-top to ``u_tile_0``, hold             SS      65.3   44.4   -20.9
-top to ``u_tile_0``, setup            FF      607.1  569.1  -38.1
-top to ``u_tile_0``, hold             FF      19.4   11.6   -7.8
-channels, setup                       SS      437.4  377.9  -59.5
-channels, hold                        SS      110.5  89.8   -20.6
-channels, setup                       FF      648.1  607.8  -40.3
-channels, hold                        FF      44.0   33.8   -10.2
-``u_tile_7`` to top, setup            SS      459.6  459.5  -0.1
-``u_tile_7`` to top, hold             SS      70.8   60.5   -10.2
-``u_tile_7`` to top, setup            FF      637.5  641.1  +3.6
-``u_tile_7`` to top, hold             FF      33.1   24.4   -8.7
+top to ``u_tile_0``, setup            SS      476.8  421.0  -55.8
+top to ``u_tile_0``, hold             SS      66.9   44.7   -22.2
+top to ``u_tile_0``, setup            FF      637.6  598.4  -39.2
+top to ``u_tile_0``, hold             FF      18.7   10.3   -8.4
+channels, setup                       SS      432.2  369.9  -62.3
+channels, hold                        SS      102.1  86.0   -16.1
+channels, setup                       FF      640.5  599.8  -40.7
+channels, hold                        FF      36.9   27.1   -9.8
+``u_tile_7`` to top, setup            SS      449.6  444.1  -5.5
+``u_tile_7`` to top, hold             SS      94.6   91.2   -3.4
+``u_tile_7`` to top, setup            FF      630.0  626.1  -3.9
+``u_tile_7`` to top, hold             FF      33.7   32.5   -1.2
 ====================================  ======  =====  =====  =================
 
-All figures are worst slacks in ps, and the channel rows give the worst of the seven
-channels (each channel's difference is within 0.1 ps of the one given). Tile 7's setup
-into the top at FF reads 3.6 ps better through the views than flat, at
-``u_tile_7/scan_out[14]``, so the check fails there. Every other group reads worse
-through the views, the nearest being tile 7's setup into the top at SS, 0.1 ps worse.
-The largest pessimism is on the channels' setup at SS, 59.4 to 59.6 ps, where every
-setup arc is written at the 320 ps slew limit. In the shift mode the channels' setup
-differences are the same within 0.1 ps. The top's setup into tile 0 reads 129.3 ps
-worse at SS and 89.5 ps worse at FF, and tile 7's setup into the top 5.5 ps worse at SS
-and 22.1 ps better at FF, where flat timing's worst pin is ``u_tile_7/scan_out[9]``,
-so the check fails there as well. Hold reads 8.7 to 48.3 ps worse than flat timing.
+All figures are worst slacks in ps; the channel rows give the channel whose flat slack
+is worst. Every group reads worse through the views, the nearest being tile 7's hold
+into the top at FF, 1.2 ps worse. The largest pessimism is on the channels' setup at
+SS, where every setup arc is written at the 320 ps slew limit. The shift mode gives the
+same differences within 0.1 ps. On the first 1.1 databases (run records "dvt_tile
+routing 3" and "dvt_top routing 4") tile 7's setup into the top read 3.6 ps (func)
+and 22.1 ps (shift) better through the views at FF, at ``u_tile_7/scan_out[14]`` and
+``scan_out[9]``, whose chain output buffers then sat up to 88 um from their pins; the
+stitch now places them beside their ports (commit d00f4ee).
+
+In shift mode the SDC holds every clock gate's test enable at 1, and OpenSTA passes no
+clock edge through an ASAP7 ICG so held, so both sessions of the check, and
+check-flat-timing, hold those enables at 0 instead (commit 7f79e5d); sign-off times
+the gated registers with the enable at 1.
 
 The script's three measures came from the first databases (run records "dvt_tile
 routing 1" and "dvt_top routing 1"). There, the views of ``write_timing_model`` alone,
@@ -263,7 +266,7 @@ per rail is shared between the levels, because their drops add.
 Item                       Value
 =========================  ======================================================
 limit inside a tile        0.3% per rail (routed tile: 0.18% VDD, 0.15% VSS)
-limit in the top           1.7% per rail (routed top: 1.42% VDD, 1.52% VSS,
+limit in the top           1.7% per rail (routed top: 1.37% VDD, 1.40% VSS,
                            worst at ``clk_sram_5`` near the east edge)
 SRAM power for the drop    2 mW each, full rate, ten macros
 feed points                bumps every 50 um on each rail in three rows, at the
@@ -275,8 +278,8 @@ feed points                bumps every 50 um on each rail in three rows, at the
                            ``make top-bumps`` from the routed grid)
 =========================  ======================================================
 
-The routed figures are those of run records "dvt_tile routing 3" and "dvt_top routing
-4". The bump pitch and footprint are an assumption of this design, which the chip's
+The routed figures are those of run records "dvt_tile routing 4" and "dvt_top routing
+5" (run F). The bump pitch and footprint are an assumption of this design, which the chip's
 bump plan and package must meet. A coarser bump pitch over the block, or feeds that
 reach the M9 straps through a narrower footprint, will raise the drop above the
 top's share, and the static analysis must then be repeated with the chip's own feed
@@ -345,21 +348,21 @@ that mean, using its early arrival for minimum delays and its late arrival for
 maximum delays. The hand-off SDC files give the figures of the databases that they
 are written from and add them to the budgets, so an input delay there is the budget
 plus the arrival and an output delay the budget minus it. The figures are the same in
-both modes. On the signed-off databases (run records "dvt_tile routing 3" and
-"dvt_top routing 4") they are:
+both modes. On the signed-off databases (run records "dvt_tile routing 4" and
+"dvt_top routing 5", run F; the hand-off SDC files) they are:
 
 =======  ============  ===========  =========  ==========  =========
 Corner   Level         Clock        Mean (ps)  Early (ps)  Late (ps)
 =======  ============  ===========  =========  ==========  =========
-slow     ``dvt_top``   ``clk``      357.4      333.0       381.8
-slow     ``dvt_top``   ``clk_axi``  351.9      326.8       375.0
-slow     ``dvt_tile``  ``clk``      200.3      181.3       219.2
-typical  ``dvt_top``   ``clk``      271.7      253.4       289.9
-typical  ``dvt_top``   ``clk_axi``  256.5      239.0       273.2
-typical  ``dvt_tile``  ``clk``      148.4      135.0       161.8
-fast     ``dvt_top``   ``clk``      222.1      207.5       236.8
-fast     ``dvt_top``   ``clk_axi``  200.6      187.6       213.6
-fast     ``dvt_tile``  ``clk``      120.2      109.7       130.7
+slow     ``dvt_top``   ``clk``      376.6      351.9       403.4
+slow     ``dvt_top``   ``clk_axi``  351.8      325.6       373.7
+slow     ``dvt_tile``  ``clk``      202.2      183.0       221.4
+typical  ``dvt_top``   ``clk``      287.1      267.3       306.5
+typical  ``dvt_top``   ``clk_axi``  256.5      238.4       272.5
+typical  ``dvt_tile``  ``clk``      149.7      136.4       163.0
+fast     ``dvt_top``   ``clk``      235.4      219.4       251.3
+fast     ``dvt_top``   ``clk_axi``  200.6      187.5       213.6
+fast     ``dvt_tile``  ``clk``      121.3      110.6       131.9
 =======  ============  ===========  =========  ==========  =========
 
 With the edge at the block's clock pin as time zero, the chip must hold the
@@ -368,15 +371,15 @@ whenever the block's clock tree or parasitics change.
 
 * An input with budget B and minimum Bmin must settle at the pin by B plus the late
   arrival, and must not change before Bmin plus the early arrival. A ``trk_`` word,
-  for example, must be at the pin by 400 + 381.8 = 781.8 ps at the slow corner and
-  must hold until 0 + 207.5 = 207.5 ps at the fast corner.
+  for example, must be at the pin by 400 + 403.4 = 803.4 ps at the slow corner and
+  must hold until 0 + 219.4 = 219.4 ps at the fast corner.
 * For an output with budget B and minimum Bmin, the chip's path from the pin to its
   capturing register, setup time included, may take at most B minus the late
   arrival, plus the arrival of the chip's own clock at that register. With the hold
   time taken off, the same path must take at least Bmin minus the early arrival,
   plus that clock arrival. For ``tag_`` at the slow corner this leaves
-  360 - 381.8 = -21.8 ps, so a capturing register clocked 357.4 ps after the edge,
-  as the block's own are on average, has 335.6 ps for the wire and its setup.
+  360 - 403.4 = -43.4 ps, so a capturing register clocked 376.6 ps after the edge,
+  as the block's own are on average, has 333.2 ps for the wire and its setup.
 * A tile's bus and scan ports count from the tile's own figures, so the top's
   clock tree must keep the mean arrivals of adjacent tiles within 13 ps of each
   other (see `The tile as a hardened block`_).

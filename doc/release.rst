@@ -4,20 +4,21 @@ Mahanadi-DVT release 1.1
 Release 1.1 is the displaced-vertex tagger of release 1.0.1 with the area and power
 that 1.0.1 spent for no function taken back: eight ``dvt_tile`` intersection tiles in
 one row under ``dvt_top``, with two event buffers and eight histogram banks, on ASAP7
-at 0.891 ns. The RTL, the targets and the testbench are unchanged. Both levels give
-SIGNOFF PASS from the installed ``signoff`` command (version 1.6d), also with the
-release bars (``signoff run --release``). The figures below come from the run records
-"dvt_tile routing 3", "dvt_top routing 4" and "release 1.1".
+at 0.891 ns. The RTL, the targets and the testbench are unchanged.
 
-The release is not complete. On release 1.1's databases one of the project's own
-checks failed: at FF the tile's views read tile 7's ``scan_out`` paths to the top
-3.6 ps (func) and 22.1 ps (shift) better than flat timing, against a tolerance of 3 ps.
-The work after commit 2a01b36 fixes that at its cause, in the tile's scan stitch (run
-record "dvt_tile routing 4"), and with it builds the top again (run record "dvt_top
-routing 5"). The tile so built gives SIGNOFF PASS in full and with the release bars;
-the top's first two builds failed sign-off, and the next, with repeaters added by the
-ECO stage, was still routing at the commit of these notes. ``make signoff`` has not
-yet run to its end from a clean checkout (run record "make signoff 3").
+Its databases are the tile of run record "dvt_tile routing 4" and the top of run F in
+run record "dvt_top routing 5", built by the flow of commit d8df63d. Both levels give
+SIGNOFF PASS from the installed ``signoff`` command (version 1.6d), also with the
+release bars (``signoff run --release``), and ``make check-own`` passes; run record
+"release 1.1" lists each run and its commit, and run record "make signoff 4" the
+rebuild from a clean checkout. The figures below come from those records.
+
+A first set of 1.1 databases (run records "dvt_tile routing 3" and "dvt_top routing
+4", commits 29f341b and 2a01b36) also gave SIGNOFF PASS, but one own check,
+check-view-timing, failed on it: at FF the tile's views read tile 7's ``scan_out``
+paths to the top 3.6 ps (func) and 22.1 ps (shift) better than flat timing. The tile's
+scan stitch now places each chain's output buffer beside its port, which fixed that,
+and both levels were built again.
 
 Changes in 1.1
 --------------
@@ -43,6 +44,15 @@ Changes in 1.1
   drive against 800 a tile and 1,500 at the top; check-clock measures each SRAM's clock
   against its launching registers; the tile's floorplan check holds the chains to one
   run per clock group. Each has a planted fault.
+- After the first set of databases: each chain's output buffer beside its
+  ``scan_out`` port (commit d00f4ee); 10 ps more hold margin on the top's input paths
+  (bc23c63); each SRAM's clock feed chosen among every net from its leaf up to the
+  H-tree, with the delay stages that bring it nearest the 70 ps goal (56e60df); the
+  ECO stage puts a repeater halfway on a long net whose far load is above 85% of the
+  slew limit (6738761) and routes with the clock nets' non-default rules set aside
+  (d8df63d); each view's timing groups in a fixed order (772a965); check-view-timing
+  compares each pin as well as each group (bd1e778); the flat and view timing checks
+  let the clock through clock gates whose test enable shift mode holds at 1 (7f79e5d).
 
 Figures before and after
 ------------------------
@@ -59,39 +69,39 @@ Power is sign-off's, on ``test=workload`` at TT; the top's includes the tiles.
      - ``dvt_top`` 1.1
    * - placed cells
      - 18,373
-     - 17,366
+     - 17,337
      - 19,125
-     - 15,987
+     - 16,226
    * - cell area (sign-off)
      - 2,568.2 um2
-     - 2,494.6 um2
+     - 2,492.8 um2
      - 2,615.9 um2
-     - 2,385.4 um2
+     - 2,406.1 um2
    * - hold buffers
      - 1,419
-     - 405
+     - 375
      - 3,976
-     - 1,019
+     - 1,208
    * - from input ports
      - 598
-     - 372
+     - 351
      - 379
-     - 245
+     - 238
    * - at SRAM pins only
      - 0
      - 0
      - 1,034
-     - 19
+     - 53
    * - at scan inputs only
      - 535
-     - 9
+     - 6
      - 690
-     - 288
+     - 254
    * - other
      - 286
-     - 24
+     - 18
      - 1,873
-     - 467
+     - 663
    * - die
      - 49.518 x 96.930 um
      - 48.600 x 95.040 um
@@ -106,25 +116,28 @@ Power is sign-off's, on ``test=workload`` at TT; the top's includes the tiles.
      - 6.48 mW
      - 6.40 mW
      - 135.6 mW
-     - 134.6 mW
+     - 134.8 mW
    * - setup at SS
      - +30.3 ps
-     - +53.0 ps
+     - +56.9 ps
      - +29.2 ps
-     - +60.4 ps
+     - +58.0 ps
    * - hold at FF
      - +13.0 ps
-     - +4.4 ps
+     - +3.6 ps
      - +8.3 ps
-     - +0.9 ps
+     - +6.2 ps
    * - static IR drop (worst rail)
      - 0.14%
-     - 0.18%
+     - 0.19%
      - 1.42%
-     - 1.52%
+     - 1.40%
 
 Across the chip the eight tiles and the top hold about 154,900 placed cells, where
-1.0.1 had about 166,100, and 11,069 fewer hold buffers.
+1.0.1 had about 166,100, and 11,120 fewer hold buffers. The 1.1 columns are the tile
+of routing 4 and the top of routing 5 run F; the top's "other" counts 5 buffers at
+tile pins. The first set of 1.1 databases had 405 and 1,019 hold buffers, +53.0 and
++60.4 ps of setup and +4.4 and +0.9 ps of hold at FF (run record "release 1.1").
 
 Rebuilding release 1.0.1
 ------------------------
@@ -229,11 +242,16 @@ synthesized cells               17,186                    13,671 of its own
 Known limitations
 -----------------
 
-- check-view-timing fails on the databases of 1.1, as above. The chains end where
-  their last clock group ends, and each chain's output buffer sat beside its last
-  flop, up to about 88 um from its ``scan_out`` pin. Commit d00f4ee moves the buffer
-  beside its port, and on the tile so built the check passes (run record "dvt_tile
-  routing 4"); the top built with that tile is not yet signed off.
+- The specification's tile port budgets assume adjacent tiles' mean clock arrivals
+  within 13 ps. The top of 1.1 puts tiles 1 and 2 17.1 ps apart and tiles 5 and 6
+  16.6 ps at SS (tile pins 176.6 to 199.5 ps). Flat timing of both netlists closes
+  every channel (worst hold +36.9 ps at FF, tiles 5 to 6), but the tile's own
+  constraints do not cover those two channels by themselves, and no own check tests
+  the 13 ps.
+- The top's clock skew at SS is 78.5 ps (limit 100), up from 59.5 ps on the first
+  set of databases: the SRAM feeds load nets that the tree step had already balanced
+  (run record "dvt_top routing 5", "The clock skew"). That is also the cause of the
+  item above. A fix is open; two trials did not give one.
 
 - The SRAM models have a typical Liberty view only. Their delays are derated by 10%
   and their setup and hold checks by 1.5 and 1.2 at every corner (the specification's
@@ -243,8 +261,9 @@ Known limitations
 - The tile's timing views read every boundary path no better than flat timing (within
   3 ps), but up to 67 ps worse on the channels at SS, because their setup arcs are
   written at the data slew limit. Flat timing is the reference there.
-- The top's hold margin is +0.9 ps at FF, from ``scan_in[6]`` to the first flop of
-  its chain (+8.3 ps in 1.0.1, at a bank SRAM's read address).
+- The top's hold margin is +6.2 ps at FF, inside the top
+  (``u_bank_4.write_data[35]_reg`` to the scan input of ``write_data[31]_reg``);
+  +8.3 ps in 1.0.1, at a bank SRAM's read address.
 - The mutants in the table above survive. Each has a row in the design review table
   arguing that no sequence at the top's ports tells it apart.
 - The clock wire estimate of the top's tree step is calibrated on one routed top. The
@@ -255,6 +274,4 @@ Known limitations
 Pending rows
 ------------
 
-``signoff/pending`` was empty for the sign-off runs of release 1.1. At the commit of
-these notes it lists the top's electrical, rebuilt and record items, for the top of
-run record "dvt_top routing 5", which is not yet signed off.
+``signoff/pending`` is empty for the sign-off runs of release 1.1.

@@ -485,7 +485,13 @@ nearest register leaf. On each net that is at least 70 ps early at SS
 and the net and delay buffers that land nearest win. A delay buffer is worth 25 to
 55 ps, so taking the first early net alone could miss the goal by half of one: on one
 build bank 0 came out 48.6 ps ahead after the tree and 32.8 ps ahead routed, outside
-the window below. The SRAM's own feed is mostly wire from higher in the tree,
+the window below. The feeds are added after the tree step has balanced the H-tree
+and the regions' roots, and their branches load those nets: on the top of release 1.1
+(run record "dvt_top routing 5", run F) four feeds start on the H-tree's first level
+and six on the east region's root net, which spread the tile clock pins over 23 ps
+and raised the skew to 78.5 ps at SS. Feeding only from nets below each region's
+root, or balancing again after the feeds, is the open fix. The SRAM's own feed is
+mostly wire from higher in the tree,
 while the registers' paths are mostly buffers, so the skew at FF is about two thirds
 of that at SS. The routed top must have every SRAM clock pin within these windows
 ahead of the mean clock arrival of its launching registers:
@@ -565,6 +571,12 @@ The input minimum was 10 ps up to release 1.0.1, which allowed 23 ps between
 adjacent tiles. The routed top of that release put its eight tile clock pins within
 6.2 ps of each other at SS (170.3 to 176.5 ps, check-clock on the databases that
 make signoff rebuilt), so 13 ps is twice the spread of the whole row.
+The top of release 1.1 (run record "dvt_top routing 5", run F) does not meet it: its
+tile pins lie 17.1 ps apart between tiles 1 and 2 and 16.6 ps between tiles 5 and 6
+at SS, because the SRAM clock feeds load the H-tree after it was balanced. Flat timing
+of both netlists closes every channel there (hold +36.9 ps at FF from tile 5 to tile
+6), which is the reference; the limit stays, and the tree is to be brought back within
+it.
 
 The flow repairs hold to 5 ps above zero at every endpoint and to 15 ps at the
 ports. Its SDC counts the inputs from 10 ps and the outputs from -35 ps, because

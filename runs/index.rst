@@ -210,7 +210,37 @@ area of the level's own logic.
      - dvt_top_route_5.rst
    * - route 5, run C
      - dvt_top
-     - ECO stage with four repeaters on run B's database; stopped after three DRT-1231 rounds (run D, with a full reroute after the first, still running at the commit of this row)
+     - ECO stage with four repeaters on run B's database; stopped after three DRT-1231 rounds (run D, with a full reroute after the first, ended by the session's stop)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - not measured
+     - dvt_top_route_5.rst
+   * - route 5, run E
+     - dvt_top
+     - ECO stage of run D again: DRT-1231, then the full reroute stood at 163 violations (clock wires under non-default rules against the rails) and was stopped
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 163 router violations
+     - not measured
+     - dvt_top_route_5.rst
+   * - route 5, run F
+     - dvt_top
+     - ECO with the clock nets' rules set aside, routed clean in 12.5 minutes; SIGNOFF PASS (--record and --release); release 1.1's top
+     - +58.0
+     - 0
+     - +6.2 (FF), +27.5 (SS)
+     - 0
+     - 0 (beyond stock-block rules)
+     - 2,406.1, 1,208 hold buffers
+     - dvt_top_route_5.rst
+   * - route 5, trial
+     - dvt_top
+     - SRAM feeds held at or below each region's root: routed base only; skew 99.8 ps read by the ECO stage, not taken
      - not timed
      - not timed
      - not timed
@@ -228,3 +258,13 @@ area of the level's own logic.
      - as route 4 / route 5
      - as route 4 / route 5
      - make_signoff_3.rst
+   * - make signoff 4
+     - both
+     - clean clone rebuilt both levels to the work tree's databases (run F); tile SIGNOFF PASS there; top sign-off and check-own at 7f79e5d: SIGNOFF PASS and check-own PASS
+     - as route 4 / route 5 run F
+     - 0
+     - as route 4 / route 5 run F
+     - 0
+     - as route 4 / route 5 run F
+     - as route 4 / route 5 run F
+     - make_signoff_4.rst

@@ -3,8 +3,10 @@ Release 1.1
 
 Release 1.1 takes back the area and power that the layout of 1.0.1 spent for no
 function, with the same RTL, targets and testbench. This record covers the sign-off
-runs and own checks of the release. The layouts are those of run records "dvt_tile
-routing 3" (run B) and "dvt_top routing 4".
+runs and own checks of the release. The first layouts were those of run records
+"dvt_tile routing 3" (run B) and "dvt_top routing 4", and the sections up to "Not run"
+are about them. The release's layouts are the tile of "dvt_tile routing 4" and the
+top of "dvt_top routing 5" run F (section "Tile of routing 4 and top of routing 5").
 
 Hold buffers
 ------------
@@ -100,4 +102,54 @@ hours did not fit the session after the layouts were built. The databases were b
 in work trees: the tile with ``make tile-final`` into a folder of its own and moved to
 ``build/dvt_tile``, and the top's ECO stage in a copy of the top's work folder, whose
 results were copied back. Release 1.0.1's clean rebuild reproduced its databases
-exactly (run record "make signoff 2"), but for 1.1 this is still to be shown.
+exactly (run record "make signoff 2"), but for 1.1 this is still to be shown. For the layouts of the last section it was shown: run record "make
+signoff 4".
+
+Tile of routing 4 and top of routing 5
+--------------------------------------
+
+The failure above was fixed at its cause in the tile's scan stitch, and both levels
+were built again (run records "dvt_tile routing 4" and "dvt_top routing 5"). The top
+of routing 5 run F, on that tile, replaces the databases named at the head of this
+record; its flow is that of commit d8df63d, the tile's that of d00f4ee onwards.
+
+==================================================  =========  =========================================================
+run                                                 commit     verdict
+==================================================  =========  =========================================================
+``dvt_tile.toml --record -j 8``                     f350195    SIGNOFF PASS, 28 passed
+``dvt_tile.toml --release -j 8``                    f350195    SIGNOFF PASS, 29 passed
+``dvt_tile.toml -j 8`` (clean clone, make signoff)  d8df63d    SIGNOFF PASS, 29 passed
+``dvt_top.toml --record -j 8``                      f2f418c    SIGNOFF PASS, 31 passed
+``dvt_top.toml --release -j 8``                     671b9d3    SIGNOFF PASS, 32 passed, record 17 of 17
+``dvt_top.toml -j 8`` (clean clone)                 671b9d3    SIGNOFF PASS, 32 passed
+``dvt_top.toml --release -j 8``                     7f79e5d    SIGNOFF PASS, 32 passed, faults 10 of 10, record 17 of 17
+``dvt_top.toml -j 8`` (clean clone, make signoff)   7f79e5d    SIGNOFF PASS, 32 passed, faults 10 of 10, record 17 of 17
+``dvt_tile.toml --release -j 8``                    7f79e5d    SIGNOFF PASS, 29 passed
+==================================================  =========  =========================================================
+
+Commit f2f418c committed run F's hand-off views and emptied ``signoff/pending``;
+671b9d3 renewed runs/signoff.csv from the ``--record`` run; 7f79e5d changed the flat and
+view timing checks (below). The ``--release`` runs wrote to
+``build/signoff/release12/dvt_tile``, ``build/signoff/release13/dvt_top``,
+``build/signoff/release13b/dvt_top`` and ``build/signoff/release13b/dvt_tile``. The ``--release`` run at 671b9d3 was still in
+its faults item when the check scripts of 7f79e5d were written into the work tree, so
+its copies may hold either version; it is listed, and the run at 7f79e5d stands.
+
+Hold buffers, before and after (``make check-hold-buffers`` on each final database)::
+
+   1.0.1        tile 1,419   top 3,976
+   1.1 (first)  tile   405   top 1,019   (dvt_tile routing 3, dvt_top routing 4)
+   1.1          tile   375   top 1,208   (dvt_tile routing 4, dvt_top routing 5 run F)
+
+The top's 1,208 are 238 from ports, 53 at SRAM pins, 254 at scan inputs only, 5 at
+tile pins and 658 other; the 10 ps of input hold margin added in routing 5 cost about
+190 of them.
+
+Own checks on run F: ``make check-own`` at 671b9d3 passed every check but
+check-view-timing, which failed four items in shift mode (two scan connections from
+tile 5 to tile 6 through top hold buffers, launched behind a clock gate whose test
+enable shift mode holds at 1, untimed flat; run record "dvt_top routing 5", "Own
+checks on run F"). Commit 7f79e5d lets the clock through such gates in the flat and
+view sessions; check-flat-timing and check-view-timing then passed at both corners and
+modes on the same databases. ``make check-own`` in the clean clone of run record "make signoff 4", at 7f79e5d,
+after its top sign-off, passed every check (``check-own: PASS``).

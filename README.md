@@ -14,57 +14,57 @@ for no function: hold buffers are fixed at their causes (the SRAMs are clocked a
 their registers, the chains are stitched by clock group, the hold margin is kept where
 flat timing needs it), the tile's outline follows its measured growth, and the top's
 outline is derived from what it holds. The RTL, the targets and the testbench are those
-of 1.0.1. Both levels gave **SIGNOFF PASS** from the installed `signoff` command
-(version 1.6d), also with the release bars (`signoff run --release`), on the databases
-of commits 29f341b and 2a01b36 (run records "dvt_tile routing 3", "dvt_top routing 4"
-and "release 1.1"); the figures in the table below come from those runs unless a row
-names another.
+of 1.0.1.
 
-Release 1.1 is not complete, and this commit is not a signed-off state of the top.
-The work after 2a01b36 (commits d00f4ee to 772a965) fixes what release 1.1 left open:
-the tile's chains now end on buffers beside their `scan_out` pins, which makes
-check-view-timing pass (run record "dvt_tile routing 4"); that check now also compares
-each pin; the top keeps 10 ps more hold margin at its inputs; each SRAM's clock feed is
-chosen nearest its goal; the top's ECO stage adds repeaters on long nets with a high
-slew at their far loads; and each view's timing groups are written in a fixed order.
-The tile at this commit gives SIGNOFF PASS in full (`--record`) and with `--release`.
-The top built by this commit (run record "dvt_top routing 5", run D) had not finished
-its ECO stage's routing at the time of this commit; its two earlier builds failed
-sign-off (runs A and B of that record), and `signoff/pending` lists what is open at
-the top. `make signoff` from a clean checkout rebuilt both levels to the same
-databases as the work tree, but has not run to its end on one commit (run record
-"make signoff 3").
+The databases of release 1.1 are the tile of run record "dvt_tile routing 4" and the
+top of run F in run record "dvt_top routing 5", both built by the flow at commit
+d8df63d (the tile's flow is unchanged since d00f4ee). Both give **SIGNOFF PASS** from
+the installed `signoff` command (version 1.6d), with the release bars (`signoff run
+--release`) at commit 7f79e5d, and `make check-own` passes there; the tile's figures
+in runs/signoff.csv come from `--record` at f350195 and the top's from `--record` at
+f2f418c (committed in 671b9d3). A clean clone rebuilt both levels to the same
+databases, and its sign-off of each level and `make check-own` passed (run record
+"make signoff 4", which says which steps ran on which commit). Run record "release
+1.1" lists every run. The figures in the table below come from those runs, unless a
+row names another. The commits after 7f79e5d change only records and documents.
+
+One target of the specification is not met: the top's tree puts two pairs of
+adjacent tiles 16.6 and 17.1 ps apart, where the tile port budgets assume 13 ps; flat
+timing closes every channel regardless (see the table and the open list). The earlier
+signed-off state of 1.1 (commits 29f341b and 2a01b36, run records "dvt_tile routing 3"
+and "dvt_top routing 4") is replaced: one own check, check-view-timing, failed on it.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 0.891 ns (1.122 GHz) | tile +53.0 ps, top +60.4 ps setup at SS, routed, sign-off's extraction | dvt_tile routing 3, dvt_top routing 4 |
-| hold at every corner | >= 0 | tile +4.4 ps at FF, +22.6 ps at SS; top +0.9 ps at FF, +2.4 ps at SS (both from `scan_in[6]` to the scan input of the first flop of its chain) | the same |
-| across the hierarchy | every channel and boundary | flat timing of both netlists: channels >= 437.4 ps setup at SS and >= 44.0 ps hold at FF; top to tile 0 420.1 ps setup at SS and 19.4 ps hold at FF; tile 7 to top 459.6 ps setup at SS and 33.1 ps hold at FF | check-flat-timing, dvt_top routing 4 |
-| tile views against flat timing | (the hand-off's) | passes at both corners in both modes, per group and per pin, on the tile of routing 4 with the top of routing 5 run A (no pin reads better through the views than flat); on release 1.1's databases it failed at FF on tile 7's `scan_out` paths (3.6 ps func, 22.1 ps shift, tolerance 3 ps) | check-view-timing, dvt_tile routing 4 |
+| core clock at SS, 0.63 V, 100 C | 0.891 ns (1.122 GHz) | tile +56.9 ps, top +58.0 ps setup at SS, routed, sign-off's extraction | dvt_tile routing 4, dvt_top routing 5 run F |
+| hold at every corner | >= 0 | tile +3.6 ps at FF, +20.9 ps at SS; top +6.2 ps at FF (`u_bank_4.write_data[35]_reg` to the scan input of `write_data[31]_reg`), +27.5 ps at SS | the same |
+| across the hierarchy | every channel and boundary | flat timing of both netlists: channels >= 432.2 ps setup at SS and >= 36.9 ps hold at FF; top to tile 0 476.8 ps setup at SS and 18.7 ps hold at FF; tile 7 to top 449.6 ps setup at SS and 33.7 ps hold at FF; in shift mode too, with the clock through the test-enabled clock gates (commit 7f79e5d) | check-flat-timing, dvt_top routing 5 run F |
+| tile views against flat timing | (the hand-off's) | passes at both corners in both modes, per group and per pin (no group reads better through the views than flat by more than -1.2 ps, no pin by more than -1.0 ps); on run F before commit 7f79e5d it failed in shift mode on two scan connections that flat timing left unclocked behind a clock gate | check-view-timing, dvt_top routing 5 run F |
 | uncertainty | setup 27 ps, hold 8 ps | in every SDC; sign-off sdc passes at both levels | both sign-offs |
-| port budgets | trk_ 400 ps in, tag_ 360 ps out, s_axi_ 890 ps each way | met: setup at SS trk_ +235.2, tag_ +294.3, s_axi_ +269.0 in and +621.5 out; hold at FF +9.4, +32.0, +10.6 and +53.5 ps | dvt_top routing 4 |
-| SRAM check margin | setup x1.5, hold x1.2 (specification, "SRAM timing margin") | SRAM pins: setup +138.1 ps at SS, hold +14.2 ps at FF and +84.3 ps at SS | dvt_top routing 4 |
-| SRAM clock skew | 50 to 95 ps ahead of the launching registers at SS, 30 to 65 ps at FF (specification, "SRAM clock skew") | 55.6 to 93.9 ps at SS, 35.4 to 56.3 ps at FF | check-clock, dvt_top routing 4 |
-| core insertion delay | <= 595 ps to any flop, tiles included | 335.2 to 394.6 ps at SS, 195.6 to 251.2 ps at FF over 15,122 flops | check-clock, dvt_top routing 4 |
-| clk_axi insertion | <= 420 ps | 352.4 to 368.7 ps at SS | the same |
-| skew | <= 100 ps per clock | clk 59.5 ps at SS, 55.6 ps at FF; clk_axi 16.4 ps at SS; tile alone 26.1 ps | the same |
-| hold buffers | tile <= 800, top <= 1,500 (release 1.1) | tile 405 (1,419 in 1.0.1), top 1,019 (3,976) | check-hold-buffers |
-| tile utilization, aspect | 58%, about 1:2 | 58.4% (checked as 58% within one point), 48.60 x 95.04 um (1:1.96) | check-utilization, dvt_tile routing 3 |
+| port budgets | trk_ 400 ps in, tag_ 360 ps out, s_axi_ 890 ps each way | met: setup at SS trk_ +243.1, tag_ +286.6, s_axi_ +257.0 in and +606.3 out; hold at FF +14.7, +35.9, +23.4 and +50.9 ps | dvt_top routing 5 run F |
+| SRAM check margin | setup x1.5, hold x1.2 (specification, "SRAM timing margin") | SRAM pins: setup +154.9 ps at SS, hold +10.7 ps at FF and +60.6 ps at SS | dvt_top routing 5 run F |
+| SRAM clock skew | 50 to 95 ps ahead of the launching registers at SS, 30 to 65 ps at FF (specification, "SRAM clock skew") | 60.0 to 74.5 ps at SS, 40.4 to 52.0 ps at FF | check-clock, dvt_top routing 5 run F |
+| core insertion delay | <= 595 ps to any flop, tiles included | 344.7 to 423.2 ps at SS, 199.1 to 259.1 ps at FF over 15,122 flops | check-clock, dvt_top routing 5 run F |
+| clk_axi insertion | <= 420 ps | 349.5 to 375.7 ps at SS | the same |
+| skew | <= 100 ps per clock | clk 78.5 ps at SS, 60.0 ps at FF; clk_axi 26.2 ps at SS; tile alone 25.8 ps at SS | the same |
+| adjacent tiles' clock | mean arrivals within 13 ps (specification, "Tile port budgets") | **not met**: tile pins 199.5, 199.3, 182.2, 182.0, 176.8, 176.6, 193.2, 193.1 ps at SS; tiles 1 and 2 17.1 ps apart, tiles 5 and 6 16.6 ps (tile 6 later); flat timing closes every channel (worst hold +36.9 ps at FF, tiles 5 to 6); no own check tests it | check-clock, dvt_top routing 5 run F |
+| hold buffers | tile <= 800, top <= 1,500 (release 1.1) | tile 375 (1,419 in 1.0.1), top 1,208 (3,976) | check-hold-buffers, dvt_tile routing 4, dvt_top routing 5 run F |
+| tile utilization, aspect | 58%, about 1:2 | 58.4% (checked as 58% within one point), 48.60 x 95.04 um (1:1.96) | check-utilization, dvt_tile routing 4 |
 | die area | tile <= 4,850 um2, top <= 74,500 um2 (goals of the locked limits); top <= 65,000 um2 (release 1.1) | tile 4,618.9 um2, top 60,171 um2 (568.512 x 105.84 um) | both sign-offs (goals) |
 | channels | <= 10 um | 5.40 um | check-utilization |
-| SLVT share per level | <= 28% of cells | tile 23.5%, top 7.1% | check-vt |
+| SLVT share per level | <= 28% of cells | tile 23.6%, top 6.8% | check-vt |
 | routing layers | tile M1-M5, top M1-M7, M8-M9 power | as specified; sign-off routing passes at both levels | both sign-offs |
-| static IR drop | <= 2% per rail (tile 0.3%, top 1.7%) | tile 0.18%; top 1.42% VDD, 1.52% VSS | both sign-offs |
-| power | (none) | top 134.6 mW on test=workload at TT, tiles included (135.6 mW in 1.0.1); tile 6.40 mW (6.48 mW) | both sign-offs |
+| static IR drop | <= 2% per rail (tile 0.3%, top 1.7%) | tile 0.19%; top 1.37% VDD, 1.40% VSS | both sign-offs |
+| power | (none) | top 134.8 mW on test=workload at TT, tiles included (135.6 mW in 1.0.1); tile 6.40 mW (6.48 mW) | both sign-offs |
 | per-jet latency | <= 96 cycles | 58 cycles from the event-end word (56 from the first buffer read) | bench, test=latency |
 | full event | <= 504 cycles | 463 cycles for 16 jets of 16 tracks (JETS = 16) | bench, test=workload |
 | scan | 17 chains, shift at 200 MHz | 17 chains of 119 to 951 stages shift through the final netlists; the tile's 16 chains change clock net 14 times for 15 clock groups | check-scan, tile floorplan check |
 | coverage | 90% of lines and branches | top lines 99.5%, branches 98.8%; tile 99.4% and 96.8% from the top-level bench alone, 100% and 100% with its own bench; no exclusion; the top's in CI | coverage, both sign-offs |
 | mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 30 of 30 and 17 of 20; tile 29 of 30 and 20 of 20 with its own bench (29 of 30 and 18 of 20 from the top-level bench alone, which binds at a release); every survivor has a review row | mutants, both sign-offs |
 | hand-off SDC | (the hand-off's) | every port slack of both levels, both modes and three corners equals sign-off's within 0.001 ps | check-handoff-sdc |
-| size | about 209,000 placed cells, 10 SRAMs | tile 17,366 placed cells (x 8) and the top's own 15,987, about 154,900 in all; 2 + 8 SRAMs | dvt_tile routing 3, dvt_top routing 4 |
+| size | about 209,000 placed cells, 10 SRAMs | tile 17,337 placed cells (x 8) and the top's own 16,226, about 154,900 in all; 2 + 8 SRAMs | dvt_tile routing 4, dvt_top routing 5 run F |
 
 ## Status
 
@@ -85,7 +85,13 @@ freeze, at commit fe15cf6, rewrote two constructs that Icarus could not read. Cl
   stitched by clock group; the SRAMs clocked ahead of their registers, which
   check-clock measures and a planted late SRAM clock fails; hold buffers counted by
   `make check-hold-buffers`, with a planted fault; the top's ECO stage moves a register
-  whose clock pin slew is over 60 ps at SS to the nearest leaf of its tree.
+  whose clock pin slew is over 60 ps at SS to the nearest leaf of its tree, and puts a
+  repeater halfway on a long net whose far load is above 85% of the slew limit (four in
+  run F); its router runs with the clock nets' non-default rules set aside (commit
+  d8df63d), which routed run F's changes clean in 12.5 minutes.
+- The tile's chains end on buffers beside their `scan_out` pins, and check-view-timing
+  compares each pin as well as each group (commit bd1e778; the planted optimistic view
+  fails it).
 - The tree script's fixed clock buffers step east past a tap or another fixed cell
   (commit 69c4a04); tried by placing a buffer on a tap of a placed top, and not needed
   by any build since.
@@ -99,34 +105,37 @@ freeze, at commit fe15cf6, rewrote two constructs that Icarus could not read. Cl
 
 Open and weaknesses:
 
-- The top at this commit is not signed off. Routing 5 run A failed the faults item
-  (bank 0's SRAM clock 32.8 ps ahead at SS, outside its window, and the planted
-  optimistic view not caught by the group-only comparison); run B failed one slew
-  (`place2164/A`, 344.6 ps at SS against 320) and two faults whose copies were taken
-  while its ECO stage was being rerun. Run C adds four repeaters in the ECO stage; its
-  routing went through three `DRT-1231` rounds, about 15 minutes each, and was stopped.
-  Run D (commit 5ec4305) reroutes every signal net after the first such stop; it was
-  still running at this commit. `signoff/pending` lists the top's electrical, rebuilt
-  and record items.
-- `make check-own` and `signoff run --release` of the top have not been run at this
-  commit. check-view-timing, run alone on the tile of routing 4 with the top of
-  routing 5 run A, passes at both corners in both modes, per group and per pin.
-- `make signoff` from a clean checkout has not run to its end on one commit (run
-  record "make signoff 3"); its clones rebuilt the databases of the work tree exactly.
-- In routing 5 run B four SRAMs are clocked through four to seven delay buffers in a
-  chain from the H-tree, which the nearest-goal choice prefers over a net lower down
-  that lands further from the goal; the clock skew at SS rose to 78.4 ps (59.5 ps in
-  routing 4, limit 100) and setup to +39.4 ps, neither traced to its cause yet.
-- The top's ECO stage routed only the changed nets, and the router stopped with
-  `DRT-1231` on untouched scan inputs beside them, each stop costing a fresh start;
-  since commit 5ec4305 one such stop leads to a reroute of every signal net outside
-  the clock tree, which has not yet completed on a build.
-- The top's hold margin in release 1.1 is +0.9 ps at FF and +2.4 ps at SS, on the path
-  from `scan_in[6]` to the first flop of its chain; with 10 ps more input margin
-  (routing 5, runs A and B) the worst hold is +6.2 to +6.4 ps at FF, inside the top.
-- Bank 7's SRAM clock in release 1.1 is 93.9 ps ahead of its registers at SS, 1.1 ps
-  inside the window's upper end (run record "dvt_top routing 4"); in routing 5 run B
-  every SRAM lies between 59.8 and 74.4 ps.
+- `make signoff` has not run from its start to its end on one commit: the clean
+  clone of run record "make signoff 4" built on 121095d and d8df63d, and its top
+  sign-off and `make check-own` were run again by hand on 7f79e5d, after changes that
+  reach no database.
+- The specification's tile port budgets assume that adjacent tiles' mean clock
+  arrivals lie within 13 ps; on run F tiles 1 and 2 lie 17.1 ps apart and tiles 5 and
+  6 16.6 ps at SS (4.6 ps over the whole row on the first 1.1 databases). Flat timing
+  of both netlists closes every channel (worst hold +36.9 ps at FF, tiles 5 to 6), so
+  the channels are met, but the tile's own constraints no longer cover them by
+  themselves. No own check tests the 13 ps; the cause is the one below.
+- Clock skew at SS is 78.5 ps at the top (59.5 ps in routing 4; limit 100), and
+  traced (run record "dvt_top routing 5", "The clock skew"): the SRAM feeds chosen by
+  commit 56e60df load the H-tree's first level and the east region's root net after
+  the tree step has balanced them, which spreads the tile clock pins over 24 ps and
+  makes the east region 20 ps late. A trial that held the feeds at or below each
+  region's root made it worse (99.8 ps read by the ECO stage) by loading the root net
+  more. Feeding below each region tree's first buffer, or balancing again after the
+  feeds, is open. Four SRAMs still hang on four to seven delay buffers from the
+  H-tree.
+- The top's worst hold is +6.2 ps at FF, inside the top (`u_bank_4.write_data[35]_reg`
+  to the scan input of `write_data[31]_reg`); the SRAM pins keep +10.7 ps at FF.
+- The ECO stage's fall-back to a full reroute after `DRT-1231` has not completed on a
+  build: with the non-default rules set aside, run F did not need it, and in run E,
+  before that change, the full reroute stood at 163 violations from its eighth
+  iteration and was stopped.
+- The flat and view timing checks hold the clock gates' test enables at 0 in shift
+  mode, since OpenSTA passes no clock edge through an ASAP7 ICG whose test enable is
+  held at 1; sign-off times those registers with the enable at 1.
+- Bank 2's SRAM clock is 60.0 ps ahead of its registers at SS, 10 ps inside the
+  window's lower end; every SRAM lies between 60.0 and 74.5 ps at SS and 40.4 and
+  52.0 ps at FF.
 - The top's mutant run leaves three control survivors (99, 102, 103), and sign-off
   sets aside mutants 22 (row V2) and 27 (an event buffer's chip enable, idle pins
   only). The tile's leaves mutant 29, and at a release, where only the top-level
@@ -171,6 +180,12 @@ created by the Makefile, and may be a link to a folder elsewhere.
 | `make proofs` | the exhaustive argument for the tile's mutant 29 (doc/design_review.rst, V6) |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each level and the own checks |
 | `make cases` | regenerates tests/cases/ from the reference model |
+
+The flow redoes an ORFS stage when its inputs or its variables change, but not when
+only a hook script that the stage sources (flow/dvt_top/*.tcl, flow/dvt_tile/*.tcl)
+changes: after such a change, `make top-clean` or `make tile-clean` (or removing that
+stage's results and those after it) makes the next build run it again. `make
+top-final` always runs the top's ECO stage again.
 
 ## Layout of the repository
 
