@@ -310,3 +310,16 @@ same ten choices at the tree step (no lower net lands within 5 ps for banks 0, 3
 and 7), and was stopped at global routing. Holding the banks below the root net will
 cost a wider spread around the goal, as in run A (banks 48.6 to 83.3 ps ahead at the
 tree step).
+
+A third trial took the lowest net within 15 ps of the goal (same code, at
+``CLOCK_SRAM_NEAR`` = 15). Six banks then hung on ``clknet_0_clk_east_registers``
+with one delay stage (-57.8 to -69.8 ps), bank 5 on ``clknet_1_1_0_clk_east_registers``
+(-55.3 ps, no stage), banks 0 and 4 still on the root net (-88.5 and -83.9 ps) and the
+event buffers on ``clk_west_registers`` as in run A. Routed (base database, flow's SPEF
+at SS, read as above): the H-tree's first-level loads at 106.8 to 109.7 ps and the tile
+clock pins at 175.6 to 180.8 ps, so adjacent tiles lie at most 4.3 ps apart and the
+specification's 13 ps would be met; but the two feeds on the root net still put
+``clkbuf_0_clk_east_registers`` at 192.0 ps (177.8 ps in run A), the top's registers
+spread from 349.8 to 425.2 ps, and the ECO stage read a skew of 89.3 ps. The ECO stage
+was stopped there; the trial has no sign-off and is not taken. Keeping every feed off
+the root net is the next step that these readings point to.

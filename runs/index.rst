@@ -240,7 +240,7 @@ area of the level's own logic.
      - dvt_top_route_5.rst
    * - route 5, trial
      - dvt_top
-     - SRAM feeds held at or below each region's root: routed base only; skew 99.8 ps read by the ECO stage, not taken
+     - SRAM feeds held at or below each region's root (three variants): routed bases only; skew 99.8 and 89.3 ps read by the ECO stage (the third with tile pins within 5.2 ps), not taken
      - not timed
      - not timed
      - not timed

@@ -119,10 +119,11 @@ Open and weaknesses:
   traced (run record "dvt_top routing 5", "The clock skew"): the SRAM feeds chosen by
   commit 56e60df load the H-tree's first level and the east region's root net after
   the tree step has balanced them, which spreads the tile clock pins over 24 ps and
-  makes the east region 20 ps late. A trial that held the feeds at or below each
-  region's root made it worse (99.8 ps read by the ECO stage) by loading the root net
-  more. Feeding below each region tree's first buffer, or balancing again after the
-  feeds, is open. Four SRAMs still hang on four to seven delay buffers from the
+  makes the east region 20 ps late. Trials that held the feeds at or below each
+  region's root gave 99.8 and 89.3 ps (read by the ECO stage, unsigned); the second
+  put the tile pins within 5.2 ps, which would meet the 13 ps, but two feeds left on
+  the east root net still made that region 14 ps late. Keeping every feed off the
+  root nets, or balancing again after the feeds, is open. Four SRAMs still hang on four to seven delay buffers from the
   H-tree.
 - The top's worst hold is +6.2 ps at FF, inside the top (`u_bank_4.write_data[35]_reg`
   to the scan input of `write_data[31]_reg`); the SRAM pins keep +10.7 ps at FF.
