@@ -251,7 +251,7 @@ Known limitations
 - The top's clock skew at SS is 78.5 ps (limit 100), up from 59.5 ps on the first
   set of databases: the SRAM feeds load nets that the tree step had already balanced
   (run record "dvt_top routing 5", "The clock skew"). That is also the cause of the
-  item above. A fix is open; two trials did not give one.
+  item above. A fix is open; three trials did not give one.
 
 - The SRAM models have a typical Liberty view only. Their delays are derated by 10%
   and their setup and hold checks by 1.5 and 1.2 at every corner (the specification's

@@ -120,8 +120,8 @@ Open and weaknesses:
   commit 56e60df load the H-tree's first level and the east region's root net after
   the tree step has balanced them, which spreads the tile clock pins over 24 ps and
   makes the east region 20 ps late. Trials that held the feeds at or below each
-  region's root gave 99.8 and 89.3 ps (read by the ECO stage, unsigned); the second
-  put the tile pins within 5.2 ps, which would meet the 13 ps, but two feeds left on
+  region's root gave 99.8 and 89.3 ps (read by the ECO stage, unsigned); the one at
+  89.3 ps put the tile pins within 5.2 ps, which would meet the 13 ps, but two feeds left on
   the east root net still made that region 14 ps late. Keeping every feed off the
   root nets, or balancing again after the feeds, is open. Four SRAMs still hang on four to seven delay buffers from the
   H-tree.
