@@ -17,6 +17,10 @@ set insertion [expr { [info exists ::env(CLOCK_INSERTION)] ? $::env(CLOCK_INSERT
 # Limits in ps, by clock
 set insertion_limit [dict create clk 595.0 clk_axi 420.0]
 set skew_limit 100.0
+# Adjacent tiles' mean clock arrivals, at most this far apart (specification,
+# "Tile port budgets"). The tiles are one master, so the difference of their
+# mean arrivals is that of the arrivals at their clock pins.
+set adjacent_tile_limit 13.0
 
 # Clock slew limit of the SDC or a file that it sources, if any
 proc clock_slew_limit { check file } {
@@ -176,6 +180,7 @@ foreach clock [expr { $insertion ? $clocks : {} }] {
   # A tile's flops: the arrival at its clock pin plus its own insertion,
   # measured on the tile's database at the same corner
   set blocks {}
+  set tile_pins {}
   foreach pin [dict get $network $clock] {
     lassign [split $pin /] name pin_name
     set master [[$block findInst $name] getMaster]
@@ -185,6 +190,7 @@ foreach clock [expr { $insertion ? $clocks : {} }] {
     lassign [block_insertion $check $tile_result [$master getName] $pin_name] tile_earliest tile_latest tile_flops
     set arrival [get_property [get_pins $pin] arrival_max_rise]
     lappend blocks [format "%s %.1f" $name $arrival]
+    lappend tile_pins [list [lindex [[$block findInst $name] getLocation] 0] $name $arrival]
     set earliest [expr { min($earliest, $arrival + $tile_earliest) }]
     set latest [expr { max($latest, $arrival + $tile_latest) }]
     incr flops $tile_flops
@@ -193,6 +199,17 @@ foreach clock [expr { $insertion ? $clocks : {} }] {
     set where "$where and [llength $blocks] tiles"
     note [format "%s at the tile pins: %s ps; inside each tile %.1f to %.1f ps, read on the tile's database" \
       $clock [join [lsort -dictionary $blocks] {, }] $tile_earliest $tile_latest]
+  }
+
+  # Neighbours in the row, west to east
+  set ordered [lsort -integer -index 0 $tile_pins]
+  foreach west [lrange $ordered 0 end-1] east [lrange $ordered 1 end] {
+    lassign $west - west_name west_arrival
+    lassign $east - east_name east_arrival
+    set apart [expr { abs($east_arrival - $west_arrival) }]
+    report_item "$clock $west_name to $east_name" [expr { $apart <= $adjacent_tile_limit }] \
+      [format "%.1f ps apart at the tile clock pins (%.1f and %.1f ps), at most %.0f" \
+        $apart $west_arrival $east_arrival $adjacent_tile_limit]
   }
 
   report_item "$clock insertion" [expr { $latest <= [dict get $insertion_limit $clock] }] \

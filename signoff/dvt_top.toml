@@ -136,6 +136,15 @@ needs = ["build/dvt_tile/results/asap7/dvt_tile/base/6_final.odb", "build/dvt_ti
          "build/dvt_top/views/dvt_tile_slow.lib", "build/dvt_top/views/dvt_tile_fast.lib"]
 
 [[fault]]
+name = "tile_clock_late"
+build = "openroad -exit -no_init -threads 1 tests/faults/tile_clock_late.tcl"
+command = "make check-clock CHECK_MODES=func"
+says = "FAIL  clk u_tile_3 to u_tile_4"
+needs = ["build/dvt_tile/results/asap7/dvt_tile/base/6_final.odb", "build/dvt_tile/results/asap7/dvt_tile/base/6_final.spef",
+         "build/dvt_top/results/asap7/dvt_top/eco/6_final.odb", "build/dvt_top/results/asap7/dvt_top/eco/6_final.spef",
+         "build/dvt_top/views/dvt_tile_slow.lib", "build/dvt_top/views/dvt_tile_fast.lib"]
+
+[[fault]]
 name = "tile_hold_buffers_added"
 build = "openroad -exit -no_init -threads 1 tests/faults/tile_hold_buffers_added.tcl"
 command = "make check-hold-buffers"
