@@ -46,6 +46,30 @@ foreach tile $tiles {
   read_spef -path $tile $::env(FLAT_TILE_SPEF)
 }
 
+# Register clocks
+# Every flop and SRAM of both levels is clocked in both modes, so each
+# clock pin must see the rising and the falling edge, early and late. A
+# clock gate can pass one edge only: with its test enable held at 1 an
+# ASAP7 ICG passes the fall alone, and the registers behind it keep a clock
+# on the pin but launch and capture nothing.
+set clock_pins [all_registers -edge_triggered -clock_pins]
+set unclocked {}
+foreach pin $clock_pins {
+  foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
+    if { [get_property $pin $property] in {INF -INF} } {
+      lappend unclocked [get_full_name $pin]
+      break
+    }
+  }
+}
+if { [llength $unclocked] == 0 } {
+  report_item "register clocks" 1 "both clock edges arrive at all [llength $clock_pins] register clock pins"
+} else {
+  set at_top [llength [lsearch -all -inline -not -glob $unclocked u_tile_*]]
+  set examples [lrange [lsort -dictionary $unclocked] 0 3]
+  report_item "register clocks" 0 "no clock edge at [llength $unclocked] of [llength $clock_pins] register clock pins ($at_top at the top), such as [join $examples {, }]"
+}
+
 # Crossings
 # Every tile input reaches flops through buffers only and every tile output
 # comes from a flop, so the worst slack at the leaf pins just inside the
@@ -57,6 +81,7 @@ proc tile_of { name } {
 }
 
 set groups [dict create]
+set ports [dict create]
 foreach tile $tiles {
   foreach hier_pin [get_pins $tile/*] {
     if { [string match */clk [get_full_name $hier_pin]] } {
@@ -89,6 +114,7 @@ foreach tile $tiles {
         continue
       }
       dict lappend groups "$from to $to" $load
+      dict set ports $load [string range [get_full_name $hier_pin] [string length $tile/] end]
     }
   }
 }
@@ -108,10 +134,42 @@ foreach group [dict keys $groups] {
   }
 }
 
-set untimed {}
+# Groups without a timed path
+# A group with no timed path fails unless it is listed here for the mode,
+# with the tile ports that it crosses, the value each one is held at, and
+# the reason. A listed group fails when it is timed, when its ports or
+# their values differ, or when no group matches, so that the list is kept
+# to what the design does.
+set constant_groups {
+  func {top to u_tile_[1-57]} {scan_en 0 scan_mode 0}
+    "the tester holds scan_en and scan_mode low in functional operation (set_case_analysis 0 on both ports)"
+  shift {top to u_tile_[1-57]} {scan_en 1 scan_mode 1}
+    "the tester holds scan_en and scan_mode high while it shifts (set_case_analysis 1 on both ports)"
+}
+
+set matched {}
 foreach group $order {
   if { ![dict exists $groups $group] } {
     continue
+  }
+  set constant_detail ""
+  foreach {entry_mode pattern values reason} $constant_groups {
+    if { $entry_mode ne $mode || ![string match $pattern $group] } {
+      continue
+    }
+    lappend matched $pattern
+    set held {}
+    foreach pin [dict get $groups $group] {
+      lappend held [dict get $ports $pin] [sta::pin_sim_logic_value $pin]
+    }
+    set held [lsort -stride 2 -index 0 -unique $held]
+    set listed [lsort -stride 2 -index 0 $values]
+    if { $held eq $listed } {
+      set constant_detail "held constant in $mode at {$listed}"
+    } else {
+      report_item "$group constant" 0 "listed as held at {$listed} in $mode, reads {$held}"
+    }
+    break
   }
   foreach {property check_name delay} {slack_max setup max slack_min hold min} {
     set worst ""
@@ -127,8 +185,13 @@ foreach group $order {
       }
     }
     set bits [llength [dict get $groups $group]]
-    if { $worst eq "" && ([string match "top *" $group] || [string match "* top" $group]) } {
-      lappend untimed "$group $check_name ($bits pins)"
+    if { $constant_detail ne "" } {
+      if { $worst eq "" } {
+        report_item "$group $check_name" 1 "$constant_detail ($bits pins)"
+      } else {
+        report_item "$group $check_name" 0 [format "listed as constant in %s, but timed: slack %.1f ps at %s" \
+          $mode $worst [get_full_name $worst_pin]]
+      }
       continue
     }
     if { $worst eq "" } {
@@ -145,8 +208,15 @@ foreach group $order {
     report_item "$group $check_name" [expr { $worst >= 0.0 }] $detail
   }
 }
-if { [llength $untimed] > 0 } {
-  note "no timed path in this mode: [join $untimed {, }]"
+foreach {entry_mode pattern values reason} $constant_groups {
+  if { $entry_mode ne $mode } {
+    continue
+  }
+  if { $pattern in $matched } {
+    note "\"$pattern\" constant: $reason"
+  } else {
+    report_item "constant groups" 0 "no group matches \"$pattern\", listed as constant in $mode"
+  }
 }
 if { [dict size $groups] == 0 } {
   fail_now $check "no path crosses a tile's edge"
