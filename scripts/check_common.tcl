@@ -104,13 +104,17 @@ proc load_parasitics { check spef } {
   return "estimate: parasitics from placement"
 }
 
-# OpenSTA passes no clock edge through an ASAP7 ICG whose test enable (SE)
-# is held at 1, so in shift mode, where scan_mode holds every gate's SE at
-# 1, the registers behind the clock gates get no clock and their paths go
-# untimed (sign-off times them). Holding those SE pins at 0 for the session
-# lets the clock through on the gate's other arcs, whose condition is then
-# the free functional enable, as in func mode; nothing else in the design
-# reads SE. Routing 5 run F put top hold buffers on two scan connections
+# OpenSTA passes no rising clock edge through an ASAP7 ICG whose test
+# enable (SE) is held at 1. The cell's conditional CLK to GCLK arc, when
+# "(ENA) + (!ENA * SE)", is true at SE = 1 whatever ENA is, so OpenSTA
+# disables the unconditioned arc beside it, and the conditional arc has a
+# fall delay only. In shift mode, where scan_mode holds every gate's SE at
+# 1, the registers behind the gates then get no launch or capture edge and
+# their paths go untimed (sign-off times them). Holding those SE pins at 0
+# for the session leaves no condition true, so the unconditioned arc
+# carries both edges, as in func mode; nothing else in the design reads SE.
+# The smallest case is in tests/probes/icg_test_enable (run record "dvt_top
+# routing 6"). Routing 5 run F put top hold buffers on two scan connections
 # from tile 5 to tile 6, each launched behind a gate of tile 5, and the
 # flat side of check-view-timing read no path over them in shift mode
 # while the views did. Returns the number of pins so held.
