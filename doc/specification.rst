@@ -824,7 +824,7 @@ south strip         6.48 um high below the tile row, with the clock trunk, its t
 What the regions hold
 ~~~~~~~~~~~~~~~~~~~~~
 
-We sized the regions from the routed top of release 1.0.1 (run record "dvt_top routing
+The region sizes come from the routed top of release 1.0.1 (run record "dvt_top routing
 2"). Cells are counted by unit, taps left out. A cell that synthesis left without a
 unit name counts for the unit of most of its neighbours.
 

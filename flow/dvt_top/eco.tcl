@@ -429,11 +429,18 @@ if { [llength $touched_nets] == 0 && [llength $resized] == 0 } {
   if { [env_var_exists_and_non_empty OR_SEED] } {
     lappend route_args -or_seed $::env(OR_SEED)
   }
-  utl::teeStringBegin
-  set failed [catch { detailed_route {*}$route_args } message]
-  set route_log [utl::teeStringEnd]
+  # ECO_FULL_REROUTE=1 goes straight to the full reroute, to try it on a build
+  set full_reroute [expr { [env_var_exists_and_non_empty ECO_FULL_REROUTE] && $::env(ECO_FULL_REROUTE) }]
+  if { $full_reroute } {
+    set failed 1
+    set pin_name "none (ECO_FULL_REROUTE)"
+  } else {
+    utl::teeStringBegin
+    set failed [catch { detailed_route {*}$route_args } message]
+    set route_log [utl::teeStringEnd]
+  }
   if { $failed } {
-    if { ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name] } {
+    if { !$full_reroute && ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name] } {
       error "detailed_route stopped: $message"
     }
     set rerouted 0
