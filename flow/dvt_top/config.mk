@@ -108,9 +108,14 @@ export CLOCK_TAP_BUFFER = BUFx8_ASAP7_75t_$(PRIMARY_VT_TAG)
 export CLOCK_ROOT_BUFFER = BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG)
 export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
 export CLOCK_SRAM_BUFFER = BUFx16f_ASAP7_75t_$(PRIMARY_VT_TAG)
+# Head of each SRAM feed, beside the driver of the net that it taps: 1.2 fF
+# of input, and the drive for the wire to the SRAM
+export CLOCK_SRAM_HEAD_BUFFER = BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG)
 # Useful skew at the SRAMs, at the slow corner (specification, "SRAM clock
 # skew")
 export CLOCK_SRAM_EARLY = 70
+# The lowest feed that lands this near the goal (ps) is taken
+export CLOCK_SRAM_NEAR = 8
 export CLOCK_AXI_LATENCY_LIMIT = 420
 export CLOCK_AXI_LATENCY_MARGIN = 50
 

@@ -151,10 +151,11 @@ log_cmd estimate_parasitics -placement
 # Target
 # The top's own registers are clocked with the tiles' flops: the
 # H-tree's arrival at a tile pin plus the tile's own insertion, which the
-# slow view gives as clock tree paths to its earliest and latest flop. We aim
-# at the middle. A register root that is slower than that even without delay
-# buffers sets the target instead, and every tile pin then gets the same
-# extra delay. clk_axi gets the same target, capped below its insertion limit.
+# slow view gives as clock tree paths to its earliest and latest flop. The
+# target is the middle of the two. A register root that is slower than that
+# even without delay buffers sets the target instead, and every tile pin
+# then gets the same extra delay. clk_axi gets the same target, capped below
+# its insertion limit.
 set view [open $::env(TILE_SLOW_LIB) r]
 set text [read $view]
 close $view
@@ -252,9 +253,16 @@ global_connect
 # every write data, address and enable pin at the fast corner, while those
 # pins have setup to spare. Each SRAM gets a buffer of its own beside its
 # clock pins (they load it with 25 fF each), fed from the net on the path
-# from the tap to the nearest register leaf that is the latest to be early
-# enough, then delay buffers in front of it until the skew is nearest the
-# goal.
+# from the tap to the nearest register leaf whose delay stages land nearest
+# the goal, then delay buffers in front of it.
+#
+# The feed starts at a head buffer beside the driver of the net that it
+# taps, so that the net, which the balance above has already timed, gains
+# one input pin and a short wire; the wire to the SRAM hangs behind the
+# head. A feed that started beside its SRAM loaded the H-tree's first level
+# and the east region's root net with its whole wire, and moved the tiles'
+# clock pins up to 24 ps apart (run record "dvt_top routing 5", "The clock
+# skew").
 set leaves {}
 foreach region {west centre_west centre_east east axi} {
   set root [$block findNet clk_${region}_registers]
@@ -318,6 +326,32 @@ proc sram_skew { iterm launch } {
   return [expr { [arrival $iterm] - $mean }]
 }
 
+# The head of SRAM feed index, made anew beside the driver of net and fed
+# from it
+proc feed_from { index net } {
+  global block
+  set name clk_sram_${index}_head
+  set head [$block findInst $name]
+  if { $head ne "NULL" } {
+    odb::dbInst_destroy $head
+  }
+  set driver [$net getFirstOutput]
+  if { $driver ne "NULL" } {
+    lassign [iterm_centre $driver] x y
+  } else {
+    set bterms [$net getBTerms]
+    if { [llength $bterms] == 0 } {
+      error "net [$net getName] has no driver"
+    }
+    lassign [bterm_centre [lindex $bterms 0]] x y
+  }
+  set x [expr { $x + 1.0 }]
+  set head [make_clock_buffer $name $::env(CLOCK_SRAM_HEAD_BUFFER) $x [nearest_row_y $x $y] \
+    $net [$block findNet clk_sram_${index}_feed]]
+  $head setPlacementStatus PLACED
+  return $head
+}
+
 set sram_early $::env(CLOCK_SRAM_EARLY)
 set sram_insts [dict create]
 foreach entry $::clock_sram_pins {
@@ -358,9 +392,11 @@ dict for {inst_name pins} $sram_insts {
   }
   set leaf_input [[signal_pin $best input] getNet]
   set net [make_clock_net clk_sram_${sram_index}_out]
+  set feed [make_clock_net clk_sram_${sram_index}_feed]
   set buffer [make_clock_buffer clk_sram_$sram_index $::env(CLOCK_SRAM_BUFFER) $x \
-    [nearest_row_y $x $pin_y] $leaf_input $net]
+    [nearest_row_y $x $pin_y] $feed $net]
   $buffer setPlacementStatus PLACED
+  feed_from $sram_index $leaf_input
   foreach pin $pins {
     [$inst findITerm [lindex $pin 0]] connect $net
   }
@@ -391,16 +427,20 @@ dict for {inst_name pins} $sram_insts {
   }
 
   # Each net, early enough for the goal, with the delay stages that bring
-  # it nearest; the net and stages that land nearest the goal win. One
-  # delay stage is worth 25 to 55 ps, so the nearest early net alone can
-  # miss the goal by half a stage: bank 0 once landed at -48.6 ps, and
-  # -32.8 ps once routed, outside the window's -50 ps end.
+  # it nearest. The lowest net that lands within CLOCK_SRAM_NEAR ps of the
+  # goal wins, else the one that lands nearest. One delay stage is worth 25
+  # to 55 ps, so the nearest early net alone can miss the goal by half a
+  # stage: bank 0 once landed at -48.6 ps, and -32.8 ps once routed,
+  # outside the window's -50 ps end. A feed from high in the tree has a
+  # long wire and few cells, and so less skew at FF than the registers'
+  # path of cells would give: bank 7, fed from the H-tree's first level
+  # without delay stages, read -77.5 ps at SS and -29.0 ps at FF at the
+  # tree step, outside the window's -30 ps end.
   set choice ""
   set choice_stages 0
   set choice_error Inf
   foreach candidate $candidates {
-    [signal_pin $buffer input] disconnect
-    [signal_pin $buffer input] connect $candidate
+    feed_from $sram_index $candidate
     set before [sram_skew $iterm $launch]
     if { $before > -$sram_early } {
       continue
@@ -416,12 +456,14 @@ dict for {inst_name pins} $sram_insts {
     for { set stage 0 } { $stage < $stages } { incr stage } {
       remove_delay_stage [signal_pin $buffer input] clk_sram_$sram_index
     }
+    if { $choice_error <= $::env(CLOCK_SRAM_NEAR) } {
+      break
+    }
   }
   if { $choice eq "" } {
     set choice [lindex $candidates end]
   }
-  [signal_pin $buffer input] disconnect
-  [signal_pin $buffer input] connect $choice
+  feed_from $sram_index $choice
   set fed [sram_skew $iterm $launch]
   for { set stage 0 } { $stage < $choice_stages } { incr stage } {
     add_delay_stage [signal_pin $buffer input] clk_sram_$sram_index -1
