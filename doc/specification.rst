@@ -478,23 +478,29 @@ inverter after it take only about 55 ps there, and the 8 ps of uncertainty and t
 flow's hold margin come on top. The top of release 1.0.1 had about 2,550 hold
 buffers at these pins, while the same pins kept +114.6 ps of setup at SS.
 
-The tree step gives each SRAM a clock buffer of its own and tries it on every net of
-the path from its region's tap (and the H-tree net that feeds the tap) down to the
-nearest register leaf. On each net that is at least 70 ps early at SS
-(``CLOCK_SRAM_EARLY``) it adds the delay buffers that bring the skew nearest 70 ps,
-and the net and delay buffers that land nearest win. A delay buffer is worth 25 to
-55 ps, so taking the first early net alone could miss the goal by half of one: on one
-build bank 0 came out 48.6 ps ahead after the tree and 32.8 ps ahead routed, outside
-the window below. The feeds are added after the tree step has balanced the H-tree
-and the regions' roots, and their branches load those nets: on the top of release 1.1
-(run record "dvt_top routing 5", run F) four feeds start on the H-tree's first level
-and six on the east region's root net, which spread the tile clock pins over 23 ps
-and raised the skew to 78.5 ps at SS. Feeding only from nets below each region's
-root, or balancing again after the feeds, is the open fix. The SRAM's own feed is
-mostly wire from higher in the tree,
-while the registers' paths are mostly buffers, so the skew at FF is about two thirds
-of that at SS. The routed top must have every SRAM clock pin within these windows
-ahead of the mean clock arrival of its launching registers:
+The tree step gives each SRAM a clock buffer of its own beside its clock pins, fed
+from a head buffer (``clk_sram_N_head``) that sits beside the driver of the net it
+taps. A balanced net of the tree so gains one input pin and a short wire, and the
+wire to the SRAM hangs behind the head. The step tries the feed on every net of the
+path from the SRAM's nearest register leaf up to its region's tap and the H-tree net
+that feeds the tap. On each net that is at least 70 ps early at SS
+(``CLOCK_SRAM_EARLY``) it adds the delay buffers that bring the skew nearest 70 ps, and
+the lowest net that lands within 8 ps of the goal is taken (``CLOCK_SRAM_NEAR``), else
+the one that lands nearest. A delay buffer is worth 25 to 55 ps, so taking the first
+early net alone could miss the goal by half of one. A feed from high in the tree has
+few cells against the registers' many, and so less skew at FF than the ratio of the
+corners would give. The lowest net keeps the two paths alike. Release 1.1 started
+each feed beside its SRAM, and the feeds' wires then loaded the H-tree's first level
+and the east region's root net after the tree step had balanced them, which spread
+the tile clock pins over 23 ps (run record "dvt_top routing 5", "The clock skew").
+
+The tree step reads placement estimates, and the routed top can move an SRAM by
+15 ps against them. The top's ECO stage therefore reads each SRAM on the routed
+database at both corners. One that is less than 35 ps ahead at FF there has its
+feed's head moved up the tree while it stays within 90 ps at SS, and its feed's
+buffers sized up (run record "dvt_top routing 6"). The routed top must have every
+SRAM clock pin within these windows ahead of the mean clock arrival of its launching
+registers:
 
 ======  ===========  =================================================================
 Corner  Window       Limited by

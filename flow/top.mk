@@ -203,6 +203,13 @@ TOP_ECO_CLOCK_SLEW := 60
 TOP_ECO_REPEATER := BUFx12f_ASAP7_75t_L
 TOP_ECO_REPEATER_REACH := 100
 TOP_ECO_REPEATER_SLEW := 85
+# An SRAM less than this many ps ahead of its launching registers at FF gets
+# its feed's buffers sized up (flow/dvt_top/eco.tcl, "SRAM clocks at FF"):
+# the window's 30 ps end with 5 ps for the flow's extraction against
+# sign-off's
+TOP_ECO_SRAM_AHEAD_FAST := 35
+# and at most this many ps ahead at SS after the head moves (95 less 5)
+TOP_ECO_SRAM_AHEAD_SLOW := 90
 # 1: the ECO reroutes every signal net outside the clock tree, as after DRT-1231
 TOP_ECO_FULL_REROUTE ?= 0
 top-final: top-base-final
@@ -215,7 +222,9 @@ top-final: top-base-final
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
 	$(TOP_ORFS) FLOW_VARIANT=eco ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) \
 		ECO_REPEATER=$(TOP_ECO_REPEATER) ECO_REPEATER_REACH=$(TOP_ECO_REPEATER_REACH) \
-		ECO_REPEATER_SLEW=$(TOP_ECO_REPEATER_SLEW) ECO_FULL_REROUTE=$(TOP_ECO_FULL_REROUTE) RUN_LOG_NAME_STEM=6_0_eco \
+		ECO_REPEATER_SLEW=$(TOP_ECO_REPEATER_SLEW) ECO_FULL_REROUTE=$(TOP_ECO_FULL_REROUTE) \
+		ECO_SRAM_AHEAD_FAST=$(TOP_ECO_SRAM_AHEAD_FAST) ECO_SRAM_AHEAD_SLOW=$(TOP_ECO_SRAM_AHEAD_SLOW) \
+		RUN_LOG_NAME_STEM=6_0_eco \
 		RUN_SCRIPT=$(TOP_ROOT)/flow/dvt_top/eco.tcl run
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 

@@ -354,6 +354,158 @@ foreach net [$block getNets] {
   incr repeaters
 }
 
+# SRAM clocks at FF
+# The tree step times each SRAM feed on placement estimates, and the routed
+# top can move an SRAM against its registers by 15 ps: bank 1 of routing 6
+# read 71.8 ps ahead at the tree step, and 56.9 ps at SS and 29.4 ps at FF
+# routed, outside the FF window's 30 ps end, with its write pins' hold at
+# FF down to +1.9 ps. The session's earliest arrivals are the fast corner's
+# and its latest the slow corner's. They are read without the SDC's derates,
+# as check-clock reads the windows: with them, bank 1 read 23.6 ps at FF
+# where check-clock read 29.4 ps. Nothing after this step is timed. An SRAM
+# less than ECO_SRAM_AHEAD_FAST ps ahead at FF has the head of its feed
+# moved up the tree, one net at a time, to the input of the buffer that
+# drove it, while that keeps the SRAM within ECO_SRAM_AHEAD_SLOW ps ahead
+# at SS. Then the buffers of the feed are sized up, one step at a time,
+# keeping each step that brings it further ahead.
+set sram_ladder {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+proc ladder_next { name } {
+  global sram_ladder
+  if { ![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_[A-Z]+)$} $name -> size tail] } {
+    return ""
+  }
+  set index [lsearch -exact $sram_ladder $size]
+  if { $index < 0 || $index == [llength $sram_ladder] - 1 } {
+    return ""
+  }
+  return "[lindex $sram_ladder [expr { $index + 1 }]]$tail"
+}
+
+proc sram_lead { clock_pin launch side } {
+  set property arrival_${side}_rise
+  set mean [expr { [tcl::mathop::+ {*}[lmap pin $launch { get_property $pin $property }]] / [llength $launch] }]
+  return [expr { $mean - [get_property [get_pins $clock_pin] $property] }]
+}
+
+proc size_feed { feed clock_pin launch lead } {
+  global resized
+  set improved 1
+  while { $improved && $lead < $::env(ECO_SRAM_AHEAD_FAST) } {
+    set improved 0
+    foreach buffer $feed {
+      set old [[$buffer getMaster] getName]
+      set bigger [ladder_next $old]
+      if { $bigger eq "" } {
+        continue
+      }
+      replace_cell [$buffer getName] $bigger
+      set now [sram_lead $clock_pin $launch min]
+      if { $now > $lead + 0.1 } {
+        set lead $now
+        set improved 1
+        if { [lsearch -exact $resized $buffer] < 0 } {
+          lappend resized $buffer
+        }
+        break
+      }
+      replace_cell [$buffer getName] $old
+    }
+  }
+  return $lead
+}
+
+unset_timing_derate
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if { $master_name ni {fakeram_256x64 fakeregfile_128x64} } {
+    continue
+  }
+  set clock_pin "[$inst getName]/[expr { $master_name eq "fakeram_256x64" ? "clk" : "wclk" }]"
+  set data_pins {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] ne "NULL" && [$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK" } {
+      lappend data_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  set launch {}
+  foreach start [get_fanin -to $data_pins -startpoints_only -flat] {
+    if { [string match */CLK [get_full_name $start]] } {
+      lappend launch $start
+    }
+  }
+  if { [llength $launch] == 0 } {
+    error "no register launches into [$inst getName]"
+  }
+  set before [sram_lead $clock_pin $launch min]
+  set before_slow [sram_lead $clock_pin $launch max]
+  if { $before >= $::env(ECO_SRAM_AHEAD_FAST) } {
+    say [format "%s: %.1f ps ahead of %d registers at FF, %.1f ps at SS" [$inst getName] $before \
+      [llength $launch] $before_slow]
+    continue
+  }
+
+  # The feed's buffers, from the SRAM back to its head
+  set feed {}
+  set net [[$inst findITerm [lindex [split $clock_pin /] end]] getNet]
+  while { 1 } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![string match clk_sram_* [[$driver getInst] getName]] } {
+      break
+    }
+    lappend feed [$driver getInst]
+    set net [[signal_pin [$driver getInst] input] getNet]
+  }
+  set head [lindex $feed end]
+  if { ![string match *_head [$head getName]] } {
+    error "the clock feed of [$inst getName] has no head"
+  }
+
+  # Up the tree while that stays within the SS bound, then sizes
+  set lead $before
+  set moves {}
+  while { $lead < $::env(ECO_SRAM_AHEAD_FAST) } {
+    set tapped [[signal_pin $head input] getNet]
+    set driver [$tapped getFirstOutput]
+    if { $driver eq "NULL" || [is_clock_gate [$driver getInst]] } {
+      break
+    }
+    set cell [lindex [get_lib_cells */[[[$driver getInst] getMaster] getName]] 0]
+    if { $cell eq "" || ![get_property $cell is_buffer] } {
+      break
+    }
+    set parent [[signal_pin [$driver getInst] input] getNet]
+    [signal_pin $head input] disconnect
+    [signal_pin $head input] connect $parent
+    set now [sram_lead $clock_pin $launch min]
+    if { $now <= $lead || [sram_lead $clock_pin $launch max] > $::env(ECO_SRAM_AHEAD_SLOW) } {
+      [signal_pin $head input] disconnect
+      [signal_pin $head input] connect $tapped
+      break
+    }
+    set parent_driver [$parent getFirstOutput]
+    if { $parent_driver ne "NULL" } {
+      lassign [iterm_centre $parent_driver] x y
+      set x [expr { $x + 1.0 }]
+      $head setLocation [dbu [expr { $x - [microns [[$head getMaster] getWidth]] / 2.0 }]] [dbu [nearest_row_y $x $y]]
+      $head setPlacementStatus PLACED
+    }
+    lappend moves "[$tapped getName] to [$parent getName]"
+    lappend touched_nets $tapped $parent
+    if { [lsearch -exact $resized $head] < 0 } {
+      lappend resized $head
+    }
+    set lead $now
+  }
+  set lead [size_feed $feed $clock_pin $launch $lead]
+  say [format "%s: %.1f ps ahead of %d registers at FF (%.1f ps at SS); %.1f ps (%.1f ps at SS) after %s%s (goal %.1f)" \
+    [$inst getName] $before [llength $launch] $before_slow $lead [sram_lead $clock_pin $launch max] \
+    [join [lmap buffer $feed { format "%s %s" [$buffer getName] [[$buffer getMaster] getName] }] {, }] \
+    [expr { [llength $moves] ? ", head moved from [join $moves {, then }]" : "" }] $::env(ECO_SRAM_AHEAD_FAST)]
+  if { $lead < $::env(ECO_SRAM_AHEAD_FAST) } {
+    utl::warn FLW 772 "[$inst getName] stays [format %.1f $lead] ps ahead at FF"
+  }
+}
+
 # Legalize and reroute
 
 if { [llength $touched_nets] == 0 && [llength $resized] == 0 } {
@@ -399,7 +551,9 @@ if { [llength $touched_nets] == 0 && [llength $resized] == 0 } {
   # each round found another scan input (its violations grew from 361 to 688
   # at the first pass), so after one such stop every signal net outside the
   # clock tree loses its wires and the whole die is routed again on the
-  # global routes, as the ECO of release 1.0 did in 20 minutes.
+  # global routes, as the ECO of release 1.0 did in 20 minutes. Forced on
+  # the base of routing 6 (ECO_FULL_REROUTE=1), it went from 4,131
+  # violations to none in 18 minutes.
   foreach net $touched_nets {
     set wire [$net getWire]
     if { $wire ne "NULL" } {
@@ -433,7 +587,6 @@ if { [llength $touched_nets] == 0 && [llength $resized] == 0 } {
   set full_reroute [expr { [env_var_exists_and_non_empty ECO_FULL_REROUTE] && $::env(ECO_FULL_REROUTE) }]
   if { $full_reroute } {
     set failed 1
-    set pin_name "none (ECO_FULL_REROUTE)"
   } else {
     utl::teeStringBegin
     set failed [catch { detailed_route {*}$route_args } message]
@@ -453,7 +606,8 @@ if { [llength $touched_nets] == 0 && [llength $resized] == 0 } {
         incr rerouted
       }
     }
-    say "DRT-1231: $pin_name has no access point; $rerouted signal nets outside the clock tree lose their wires and are routed again"
+    set cause [expr { $full_reroute ? "ECO_FULL_REROUTE=1" : "DRT-1231: $pin_name has no access point" }]
+    say "$cause; $rerouted signal nets outside the clock tree lose their wires and are routed again"
     detailed_route {*}$route_args
   }
   set rounds 0
