@@ -139,11 +139,14 @@ foreach group [dict keys $groups] {
 # with the tile ports that it crosses, the value each one is held at, and
 # the reason. A listed group fails when it is timed, when its ports or
 # their values differ, or when no group matches, so that the list is kept
-# to what the design does.
+# to what the design does. Tile 0 also takes the track stream from the top,
+# so its group is timed. On routing 5 run F two scan connections from tile
+# 5 to tile 6 ran through top hold buffers and timed tile 6's group too; on
+# routing 6 they do not, and tile 6's group failed until it was listed.
 set constant_groups {
-  func {top to u_tile_[1-57]} {scan_en 0 scan_mode 0}
+  func {top to u_tile_[1-7]} {scan_en 0 scan_mode 0}
     "the tester holds scan_en and scan_mode low in functional operation (set_case_analysis 0 on both ports)"
-  shift {top to u_tile_[1-57]} {scan_en 1 scan_mode 1}
+  shift {top to u_tile_[1-7]} {scan_en 1 scan_mode 1}
     "the tester holds scan_en and scan_mode high while it shifts (set_case_analysis 1 on both ports)"
 }
 
