@@ -50,8 +50,8 @@ set_load 10 [all_outputs]
 # later for an input and earlier for an output.
 #
 #   clock          mean     early      late   register
-#   clk         235.395   219.446   251.253   u_status_counters.jets_dropped[9]_reg/CLK
-#   clk_axi     200.646   187.486   213.600   u_axi_regs.ip_min[11]_reg/CLK
+#   clk         213.852   199.722   227.978   u_bank_4.written_data[27]_reg/CLK
+#   clk_axi     199.754   186.839   212.859   u_axi_regs.ip_min[11]_reg/CLK
 set_operating_conditions -analysis_type on_chip_variation
 set_propagated_clock [all_clocks]
 
@@ -62,30 +62,30 @@ set_propagated_clock [all_clocks]
 # three-cycle assertion latency, and there is no hold relation to keep. The
 # zero input delay only gives each path a launching clock; the bound
 # replaces its setup check.
-set_input_delay -clock clk -max 251.253 [get_ports rst_n]
-set_input_delay -clock clk -min 219.446 [get_ports rst_n]
+set_input_delay -clock clk -max 227.978 [get_ports rst_n]
+set_input_delay -clock clk -min 199.722 [get_ports rst_n]
 set_max_delay 891 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_input_delay -clock clk_axi -max 213.600 [get_ports s_axi_aresetn]
-set_input_delay -clock clk_axi -min 187.486 [get_ports s_axi_aresetn]
+set_input_delay -clock clk_axi -max 212.859 [get_ports s_axi_aresetn]
+set_input_delay -clock clk_axi -min 186.839 [get_ports s_axi_aresetn]
 set_max_delay 1782 -ignore_clock_latency -from [get_ports s_axi_aresetn]
 set_false_path -hold -from [get_ports s_axi_aresetn]
 
 # Track input and tag output
 set track_inputs [get_ports {trk_valid trk_data[*]}]
-set_input_delay -clock clk -max 651.253 $track_inputs
-set_input_delay -clock clk -min 219.446 $track_inputs
+set_input_delay -clock clk -max 627.978 $track_inputs
+set_input_delay -clock clk -min 199.722 $track_inputs
 set tag_outputs [get_ports {tag_valid tag_data[*]}]
-set_output_delay -clock clk -max 108.747 $tag_outputs
-set_output_delay -clock clk -min -219.446 $tag_outputs
+set_output_delay -clock clk -max 132.022 $tag_outputs
+set_output_delay -clock clk -min -199.722 $tag_outputs
 
 # AXI4-Lite, on clk_axi. s_axi_aresetn has its bound above.
 set axi_inputs [get_ports -filter "direction == input && name != s_axi_aresetn" s_axi_*]
-set_input_delay -clock clk_axi -max 1103.600 $axi_inputs
-set_input_delay -clock clk_axi -min 187.486 $axi_inputs
+set_input_delay -clock clk_axi -max 1102.859 $axi_inputs
+set_input_delay -clock clk_axi -min 186.839 $axi_inputs
 set axi_outputs [get_ports -filter "direction == output" s_axi_*]
-set_output_delay -clock clk_axi -max 676.400 $axi_outputs
-set_output_delay -clock clk_axi -min -187.486 $axi_outputs
+set_output_delay -clock clk_axi -max 677.141 $axi_outputs
+set_output_delay -clock clk_axi -min -186.839 $axi_outputs
 
 # Scan chains: 0 to 15 on clk through the tile row, 16 on clk_axi. The
 # chains carry no functional data, but their first and last flops are timed
@@ -98,11 +98,11 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 set core_scan_inputs [get_ports $core_scan_inputs]
 set core_scan_outputs [get_ports $core_scan_outputs]
-set_input_delay -clock clk -max 607.253 $core_scan_inputs
-set_input_delay -clock clk -min 219.446 $core_scan_inputs
-set_output_delay -clock clk -max 104.747 $core_scan_outputs
-set_output_delay -clock clk -min -219.446 $core_scan_outputs
-set_input_delay -clock clk_axi -max 925.600 [get_ports {scan_in[16]}]
-set_input_delay -clock clk_axi -min 187.486 [get_ports {scan_in[16]}]
-set_output_delay -clock clk_axi -max 498.400 [get_ports {scan_out[16]}]
-set_output_delay -clock clk_axi -min -187.486 [get_ports {scan_out[16]}]
+set_input_delay -clock clk -max 583.978 $core_scan_inputs
+set_input_delay -clock clk -min 199.722 $core_scan_inputs
+set_output_delay -clock clk -max 128.022 $core_scan_outputs
+set_output_delay -clock clk -min -199.722 $core_scan_outputs
+set_input_delay -clock clk_axi -max 924.859 [get_ports {scan_in[16]}]
+set_input_delay -clock clk_axi -min 186.839 [get_ports {scan_in[16]}]
+set_output_delay -clock clk_axi -max 499.141 [get_ports {scan_out[16]}]
+set_output_delay -clock clk_axi -min -186.839 [get_ports {scan_out[16]}]

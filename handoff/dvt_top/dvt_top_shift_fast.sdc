@@ -49,8 +49,8 @@ set_load 10 [all_outputs]
 # later for an input and earlier for an output.
 #
 #   clock          mean     early      late   register
-#   clk         235.395   219.446   251.253   u_status_counters.jets_dropped[9]_reg/CLK
-#   clk_axi     200.646   187.486   213.600   u_axi_regs.ip_min[11]_reg/CLK
+#   clk         213.852   199.722   227.978   u_bank_4.written_data[27]_reg/CLK
+#   clk_axi     199.754   186.839   212.859   u_axi_regs.ip_min[11]_reg/CLK
 set_operating_conditions -analysis_type on_chip_variation
 set_propagated_clock [all_clocks]
 
@@ -59,12 +59,12 @@ set_propagated_clock [all_clocks]
 # the synchronizer. The tester holds both pins steady through a shift, so
 # they keep a bound of most of the shift period and no hold relation. The
 # zero input delay only gives each path a launching clock.
-set_input_delay -clock clk -max 251.253 [get_ports rst_n]
-set_input_delay -clock clk -min 219.446 [get_ports rst_n]
+set_input_delay -clock clk -max 227.978 [get_ports rst_n]
+set_input_delay -clock clk -min 199.722 [get_ports rst_n]
 set_max_delay 4000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_input_delay -clock clk_axi -max 213.600 [get_ports s_axi_aresetn]
-set_input_delay -clock clk_axi -min 187.486 [get_ports s_axi_aresetn]
+set_input_delay -clock clk_axi -max 212.859 [get_ports s_axi_aresetn]
+set_input_delay -clock clk_axi -min 186.839 [get_ports s_axi_aresetn]
 set_max_delay 4000 -ignore_clock_latency -from [get_ports s_axi_aresetn]
 set_false_path -hold -from [get_ports s_axi_aresetn]
 
@@ -78,25 +78,25 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 set core_scan_inputs [get_ports $core_scan_inputs]
 set core_scan_outputs [get_ports $core_scan_outputs]
-set_input_delay -clock clk -max 2251.253 $core_scan_inputs
-set_input_delay -clock clk -min 219.446 $core_scan_inputs
-set_output_delay -clock clk -max 1748.747 $core_scan_outputs
-set_output_delay -clock clk -min -219.446 $core_scan_outputs
-set_input_delay -clock clk_axi -max 2213.600 [get_ports {scan_in[16]}]
-set_input_delay -clock clk_axi -min 187.486 [get_ports {scan_in[16]}]
-set_output_delay -clock clk_axi -max 1786.400 [get_ports {scan_out[16]}]
-set_output_delay -clock clk_axi -min -187.486 [get_ports {scan_out[16]}]
+set_input_delay -clock clk -max 2227.978 $core_scan_inputs
+set_input_delay -clock clk -min 199.722 $core_scan_inputs
+set_output_delay -clock clk -max 1772.022 $core_scan_outputs
+set_output_delay -clock clk -min -199.722 $core_scan_outputs
+set_input_delay -clock clk_axi -max 2212.859 [get_ports {scan_in[16]}]
+set_input_delay -clock clk_axi -min 186.839 [get_ports {scan_in[16]}]
+set_output_delay -clock clk_axi -max 1787.141 [get_ports {scan_out[16]}]
+set_output_delay -clock clk_axi -min -186.839 [get_ports {scan_out[16]}]
 
 # Functional ports keep their neighbours during shift, with the same share
 set track_inputs [get_ports {trk_valid trk_data[*]}]
-set_input_delay -clock clk -max 2251.253 $track_inputs
-set_input_delay -clock clk -min 219.446 $track_inputs
+set_input_delay -clock clk -max 2227.978 $track_inputs
+set_input_delay -clock clk -min 199.722 $track_inputs
 set tag_outputs [get_ports {tag_valid tag_data[*]}]
-set_output_delay -clock clk -max 1748.747 $tag_outputs
-set_output_delay -clock clk -min -219.446 $tag_outputs
+set_output_delay -clock clk -max 1772.022 $tag_outputs
+set_output_delay -clock clk -min -199.722 $tag_outputs
 set axi_inputs [get_ports -filter "direction == input && name != s_axi_aresetn" s_axi_*]
-set_input_delay -clock clk_axi -max 2213.600 $axi_inputs
-set_input_delay -clock clk_axi -min 187.486 $axi_inputs
+set_input_delay -clock clk_axi -max 2212.859 $axi_inputs
+set_input_delay -clock clk_axi -min 186.839 $axi_inputs
 set axi_outputs [get_ports -filter "direction == output" s_axi_*]
-set_output_delay -clock clk_axi -max 1786.400 $axi_outputs
-set_output_delay -clock clk_axi -min -187.486 $axi_outputs
+set_output_delay -clock clk_axi -max 1787.141 $axi_outputs
+set_output_delay -clock clk_axi -min -186.839 $axi_outputs
