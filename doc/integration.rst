@@ -9,10 +9,11 @@ specified in the Mahanadi-DVT interface, and its design in the Mahanadi-DVT
 specification. These notes cover what the chip must provide and what it gets.
 
 Both levels pass sign-off at the specification's outline: the tile of run record
-"dvt_tile routing 4" and the top of run F in run record "dvt_top routing 5" (release
-1.1, run record "release 1.1"). Figures marked as measured come from those runs and
-from the project's own checks on the same databases, and each names its run. The
-hand-off views committed in ``handoff/`` are those of these databases.
+"dvt_tile routing 4" and the top of run record "dvt_top routing 6" (release 1.1.1,
+which replaces the top of release 1.1 and keeps its tile). Figures marked as measured
+come from those runs and from the project's own checks on the same databases, and
+each names its run. The hand-off views committed in ``handoff/`` are those of these
+databases.
 
 
 Hand-off views
@@ -69,8 +70,8 @@ found on one side only fails the check, as does a missing or unreadable file. Si
 the check reads sign-off's reports, ``make signoff`` runs it in ``make check-own``
 after both levels' sign-off runs.
 
-On the present databases (run records "dvt_tile routing 4" and "dvt_top routing 5",
-run F, checked in run record "release 1.1") every level, mode and corner passes, with a
+On the present databases (run records "dvt_tile routing 4" and "dvt_top routing 6",
+with the hand-off views of commit f7a93e4) every level, mode and corner passes, with a
 largest difference of 0.001 ps in each. The differences come from the clock arrivals,
 which the SDC files give to 0.001 ps, and from the rounding of both reports. The worst
 slacks are sign-off's, in ps:
@@ -84,17 +85,18 @@ dvt_tile    func   fast     580         264.900      11.197
 dvt_tile    shift  slow     580         2177.217     20.906
 dvt_tile    shift  typical  580         2267.856     16.448
 dvt_tile    shift  fast     580         2318.900     11.197
-dvt_top     func   slow     547         243.067      27.513
-dvt_top     func   typical  553         308.602      20.414
-dvt_top     func   fast     570         342.878      14.079
-dvt_top     shift  slow     1031        2364.983     27.513
-dvt_top     shift  typical  1037        2544.245     20.414
-dvt_top     shift  fast     1054        2645.589     14.079
+dvt_top     func   slow     546         212.314      25.874
+dvt_top     func   typical  547         289.422      19.147
+dvt_top     func   fast     551         331.265      13.577
+dvt_top     shift  slow     1030        2362.216     25.874
+dvt_top     shift  typical  1031        2541.627     19.147
+dvt_top     shift  fast     1035        2643.093     13.577
 ==========  =====  =======  ==========  ===========  ==========
 
 The top's count changes with the corner because some endpoints' worst path starts at
-a port at one corner and at a register at another (the hold paths into
-``s_axi_rdata``, for example, start at ``s_axi_araddr[0]`` at FF).
+a port at one corner and at a register at another (the hold path into
+``s_axi_rdata[9]``, for example, starts at ``s_axi_araddr[1]`` at FF and at a
+register at SS).
 
 In the shift mode OpenSTA passes no rising edge through the kit's clock gates
 (``ICGx*_ASAP7_75t_*``) with the Liberty files as shipped, because SE is held at 1
@@ -105,14 +107,12 @@ run in the shift mode must do the same.
 
 The views have these limits. The SRAMs inside the top have a typical Liberty view only,
 so the top's own Liberty views carry timing through them with the margins of the
-specification's "SRAM timing margin", and no more. The tile's views read tile 7's
-scan outputs into the top better than flat timing at FF, by 3.6 ps in the functional
-mode and 22.1 ps in the shift mode, more than the 3 ps that ``make check-view-timing``
-allows. Everywhere else they are never better by more than 3 ps, and they are up to
-59.6 ps worse on the channels' setup at SS and 129.3 ps worse on the top's setup paths
-into tile 0 in the shift mode (`Tile timing views`_). Sign-off's DRC deck ran on a
-sample of windows of each GDS (126 of the top's 627), and the kit has no antenna rules.
-The power figures (6.4 mW a tile, 134.6 mW for the top with each tile counted at its
+specification's "SRAM timing margin", and no more. The tile's views read no boundary
+pin better than flat timing, and they read up to 62.7 ps worse on the channels' setup
+at SS and 59.7 ps worse on the top's setup paths into tile 0 at SS, in both modes
+(`Tile timing views`_). Sign-off's DRC deck ran on a sample of windows of each GDS
+(126 of the top's 627), and the kit has no antenna rules.
+The power figures (6.4 mW a tile, 135.0 mW for the top with each tile counted at its
 own figure) come from the testbench's workload run at TT without cell delays, so
 glitch power is left out, and the SRAMs count with what their typical Liberty states.
 They are not a worst case.
@@ -153,17 +153,21 @@ other. The Mahanadi-DVT specification derives these budgets in its section "Tile
 port budgets". Inside the routed tile the clock reaches its flops 160.2 to 212.1 ps
 after the clock pin at SS in the tile's slow view. Sign-off, with the SDC's driving
 cell, measures a mean arrival of 202.2 ps and a skew of 26.1 ps at SS (run record
-"dvt_tile routing 4"). In the signed-off top of release 1.1 (routing 5 run F) the
-eight tile pins are reached at 199.5, 199.3, 182.2, 182.0, 176.8, 176.6, 193.2 and
-193.1 ps at SS, west to east, with sign-off's parasitics (``make check-clock``, run
-record "dvt_top routing 5"). Tiles 1 and 2 lie 17.1 ps apart and tiles 5 and 6
-16.6 ps, with tile 6 the later: the 13 ps is not met there. Flat timing of both
-netlists, which is the reference, closes every channel: the worst is the channel from
-tile 5 to tile 6, with +36.9 ps of hold at FF and +102.1 ps at SS (``make
-check-flat-timing``). The cause is traced in that run record ("The clock skew"), and
-no own check tests the 13 ps.
-``make check-flat-timing`` times the two levels together from their netlists and
-parasitics.
+"dvt_tile routing 4"). In the signed-off top the eight tile pins are reached at
+171.2, 171.0, 170.8, 170.7, 167.6, 167.3, 167.6 and 167.6 ps at SS and at 103.0,
+102.8, 102.7, 102.6, 101.1, 100.8, 100.7 and 100.7 ps at FF, west to east, with
+sign-off's parasitics (``make check-clock``, run record "dvt_top routing 6").
+Adjacent tiles lie at most 3.0 ps apart at SS (tiles 3 and 4) and 1.5 ps apart at FF,
+so the 13 ps is met with a wide margin. ``make check-clock`` fails when any two
+adjacent tile pins are more than 13 ps apart at either corner. The top of release 1.1
+did not meet it (tiles 1 and 2 were 17.1 ps apart at SS and tiles 5 and 6 16.6 ps),
+because the SRAM clock feeds loaded nets of the tree that had already been balanced.
+Run record "dvt_top routing 6" describes the cause and the fix.
+
+Flat timing of both netlists, which is the reference, closes every channel. The worst
+is the channel from tile 3 to tile 4, with +442.3 ps of setup at SS and +39.6 ps of
+hold at FF (``make check-flat-timing``, which times the two levels together from
+their netlists and parasitics).
 
 
 Tile timing views
@@ -208,34 +212,35 @@ read worse, and they do where the slew range or the clock's range is wide of the
 top's real slews.
 
 On the signed-off databases (run records "dvt_tile routing 4" and "dvt_top routing
-5", run F), every group passes at both corners in both modes, and no pin reads more
-than 3 ps better through the views (``make check-view-timing`` at commit 7f79e5d; run
-record "dvt_top routing 5", "Own checks on run F"). In the functional mode:
+6"), every group passes at both corners in both modes, and no pin reads better
+through the views (``make check-view-timing`` at commit f7a93e4). In the functional
+mode:
 
 ====================================  ======  =====  =====  =================
 Group and check                       Corner  Flat   Views  Views minus flat
 ====================================  ======  =====  =====  =================
-top to ``u_tile_0``, setup            SS      476.8  421.0  -55.8
-top to ``u_tile_0``, hold             SS      66.9   44.7   -22.2
-top to ``u_tile_0``, setup            FF      637.6  598.4  -39.2
-top to ``u_tile_0``, hold             FF      18.7   10.3   -8.4
-channels, setup                       SS      432.2  369.9  -62.3
-channels, hold                        SS      102.1  86.0   -16.1
-channels, setup                       FF      640.5  599.8  -40.7
-channels, hold                        FF      36.9   27.1   -9.8
-``u_tile_7`` to top, setup            SS      449.6  444.1  -5.5
-``u_tile_7`` to top, hold             SS      94.6   91.2   -3.4
-``u_tile_7`` to top, setup            FF      630.0  626.1  -3.9
-``u_tile_7`` to top, hold             FF      33.7   32.5   -1.2
+top to ``u_tile_0``, setup            SS      457.1  397.4  -59.7
+top to ``u_tile_0``, hold             SS      69.7   53.2   -16.5
+top to ``u_tile_0``, setup            FF      630.1  590.8  -39.3
+top to ``u_tile_0``, hold             FF      18.3   10.7   -7.6
+channels, setup                       SS      442.3  379.6  -62.7
+channels, hold                        SS      104.9  90.8   -14.1
+channels, setup                       FF      652.2  611.1  -41.1
+channels, hold                        FF      39.6   31.3   -8.3
+``u_tile_7`` to top, setup            SS      463.5  458.0  -5.5
+``u_tile_7`` to top, hold             SS      56.2   52.5   -3.6
+``u_tile_7`` to top, setup            FF      639.5  635.6  -3.9
+``u_tile_7`` to top, hold             FF      19.7   18.2   -1.5
 ====================================  ======  =====  =====  =================
 
-All figures are worst slacks in ps; the channel rows give the channel whose flat slack
-is worst. Every group reads worse through the views, the nearest being tile 7's hold
-into the top at FF, 1.2 ps worse. The largest pessimism is on the channels' setup at
-SS, where every setup arc is written at the 320 ps slew limit. The shift mode gives the
-same differences within 0.1 ps. On the first 1.1 databases (run records "dvt_tile
-routing 3" and "dvt_top routing 4") tile 7's setup into the top read 3.6 ps (func)
-and 22.1 ps (shift) better through the views at FF, at ``u_tile_7/scan_out[14]`` and
+All figures are worst slacks in ps. The channel rows give the channel whose flat slack
+is worst, which is the one from tile 3 to tile 4 in every row. Every group reads
+worse through the views, the nearest being tile 7's hold into the top at FF, 1.5 ps
+worse. The largest pessimism is on the channels' setup at SS, where every setup arc
+is written at the 320 ps slew limit. The shift mode gives the same differences within
+0.1 ps. On the first databases of release 1.1 (run records "dvt_tile routing 3" and
+"dvt_top routing 4") tile 7's setup into the top read 3.6 ps (func) and 22.1 ps
+(shift) better through the views at FF, at ``u_tile_7/scan_out[14]`` and
 ``scan_out[9]``, whose chain output buffers then sat up to 88 um from their pins; the
 stitch now places them beside their ports (commit d00f4ee).
 
@@ -266,7 +271,7 @@ per rail is shared between the levels, because their drops add.
 Item                       Value
 =========================  ======================================================
 limit inside a tile        0.3% per rail (routed tile: 0.18% VDD, 0.15% VSS)
-limit in the top           1.7% per rail (routed top: 1.37% VDD, 1.40% VSS,
+limit in the top           1.7% per rail (routed top: 1.39% VDD, 1.42% VSS,
                            worst at ``clk_sram_5`` near the east edge)
 SRAM power for the drop    2 mW each, full rate, ten macros
 feed points                bumps every 50 um on each rail in three rows, at the
@@ -279,7 +284,7 @@ feed points                bumps every 50 um on each rail in three rows, at the
 =========================  ======================================================
 
 The routed figures are those of run records "dvt_tile routing 4" and "dvt_top routing
-5" (run F). The bump pitch and footprint are an assumption of this design, which the chip's
+6". The bump pitch and footprint are an assumption of this design, which the chip's
 bump plan and package must meet. A coarser bump pitch over the block, or feeds that
 reach the M9 straps through a narrower footprint, will raise the drop above the
 top's share, and the static analysis must then be repeated with the chip's own feed
@@ -304,10 +309,10 @@ two are timed as synchronous clocks, and transfers between them are single-cycle
 paths, so the chip must deliver them from one source with matched latency. The
 insertion limits let the chip balance the tagger with the track-jet finder and the
 decision logic, and skew over each clock's flops is at most 100 ps. Measured on the
-signed-off top with sign-off's parasitics (``make check-clock``, run record "release
-1.1"), ``clk`` reaches its 15,122 flops, the tiles' included, in 335.2 to
-394.6 ps at SS (skew 59.5 ps) and 195.6 to 251.2 ps at FF (skew 55.6 ps), and
-``clk_axi`` its 119 flops in 352.4 to 368.7 ps at SS (skew 16.4 ps). The
+signed-off top with sign-off's parasitics (``make check-clock``, run record "dvt_top
+routing 6"), ``clk`` reaches its 15,122 flops, the tiles' included, in 335.1 to
+394.9 ps at SS (skew 59.8 ps) and 195.5 to 241.6 ps at FF (skew 46.1 ps), and
+``clk_axi`` its 119 flops in 347.6 to 373.5 ps at SS (skew 25.9 ps). The
 Mahanadi-DVT specification describes how the top's tree is balanced to the tiles and
 what the ECO stage may change, in its section "Balancing the top's tree". Both clock
 pins are on the south edge. In shift mode both pins run at 200 MHz with rising edges
@@ -334,9 +339,10 @@ Ports                              Clock        Functional mode              Shi
 ``scan_in[16]``, ``scan_out[16]``  ``clk_axi``  712 ps each way, minimum 0   2,000 ps
 =================================  ===========  ===========================  ===========
 
-The ``trk_`` inputs reach their register within two buffers of the pin, and the
-``tag_`` outputs and every AXI4-Lite output, the ready signals included, are driven
-straight from flops. ``scan_en`` and ``scan_mode`` are held static in each mode.
+The ``trk_`` inputs reach their register through buffers alone (an input buffer and
+two to four hold buffers on the present top), and the ``tag_`` outputs and every
+AXI4-Lite output, the ready signals included, are driven straight from flops.
+``scan_en`` and ``scan_mode`` are held static in each mode.
 
 Clock reference
 ---------------
@@ -349,19 +355,19 @@ maximum delays. The hand-off SDC files give the figures of the databases that th
 are written from and add them to the budgets, so an input delay there is the budget
 plus the arrival and an output delay the budget minus it. The figures are the same in
 both modes. On the signed-off databases (run records "dvt_tile routing 4" and
-"dvt_top routing 5", run F; the hand-off SDC files) they are:
+"dvt_top routing 6", from the hand-off SDC files) they are:
 
 =======  ============  ===========  =========  ==========  =========
 Corner   Level         Clock        Mean (ps)  Early (ps)  Late (ps)
 =======  ============  ===========  =========  ==========  =========
-slow     ``dvt_top``   ``clk``      376.6      351.9       403.4
-slow     ``dvt_top``   ``clk_axi``  351.8      325.6       373.7
+slow     ``dvt_top``   ``clk``      349.8      325.5       374.0
+slow     ``dvt_top``   ``clk_axi``  350.3      324.4       372.3
 slow     ``dvt_tile``  ``clk``      202.2      183.0       221.4
-typical  ``dvt_top``   ``clk``      287.1      267.3       306.5
-typical  ``dvt_top``   ``clk_axi``  256.5      238.4       272.5
+typical  ``dvt_top``   ``clk``      263.8      245.8       281.7
+typical  ``dvt_top``   ``clk_axi``  255.4      237.5       271.6
 typical  ``dvt_tile``  ``clk``      149.7      136.4       163.0
-fast     ``dvt_top``   ``clk``      235.4      219.4       251.3
-fast     ``dvt_top``   ``clk_axi``  200.6      187.5       213.6
+fast     ``dvt_top``   ``clk``      213.9      199.7       228.0
+fast     ``dvt_top``   ``clk_axi``  199.8      186.8       212.9
 fast     ``dvt_tile``  ``clk``      121.3      110.6       131.9
 =======  ============  ===========  =========  ==========  =========
 
@@ -371,15 +377,15 @@ whenever the block's clock tree or parasitics change.
 
 * An input with budget B and minimum Bmin must settle at the pin by B plus the late
   arrival, and must not change before Bmin plus the early arrival. A ``trk_`` word,
-  for example, must be at the pin by 400 + 403.4 = 803.4 ps at the slow corner and
-  must hold until 0 + 219.4 = 219.4 ps at the fast corner.
+  for example, must be at the pin by 400 + 374.0 = 774.0 ps at the slow corner and
+  must hold until 0 + 199.7 = 199.7 ps at the fast corner.
 * For an output with budget B and minimum Bmin, the chip's path from the pin to its
   capturing register, setup time included, may take at most B minus the late
   arrival, plus the arrival of the chip's own clock at that register. With the hold
   time taken off, the same path must take at least Bmin minus the early arrival,
   plus that clock arrival. For ``tag_`` at the slow corner this leaves
-  360 - 403.4 = -43.4 ps, so a capturing register clocked 376.6 ps after the edge,
-  as the block's own are on average, has 333.2 ps for the wire and its setup.
+  360 - 374.0 = -14.0 ps, so a capturing register clocked 349.8 ps after the edge,
+  as the block's own are on average, has 335.8 ps for the wire and its setup.
 * A tile's bus and scan ports count from the tile's own figures, so the top's
   clock tree must keep the mean arrivals of adjacent tiles within 13 ps of each
   other (see `The tile as a hardened block`_).

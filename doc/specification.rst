@@ -519,10 +519,10 @@ than 100 ps of hold, and their setup gains the skew. At SS the write pins' hold
 grows with the skew, so the 20 ps asked for under `SRAM timing margin`_ is kept with
 room. check-clock measures each window on the routed top at both corners.
 
-On the routed top of release 1.1 (run record "dvt_top routing 4", sign-off's
-extraction) the SRAMs are 55.6 to 93.9 ps ahead at SS and 35.4 to 56.3 ps at FF. Their
-pins keep +138.1 ps of setup and +84.3 ps of hold at SS, and +14.2 ps of hold at FF,
-and 19 hold buffers end at them alone.
+On the routed top of release 1.1.1 (run record "dvt_top routing 6", sign-off's
+extraction) the SRAMs are 60.8 to 94.5 ps ahead at SS and 30.5 to 56.6 ps at FF. Their
+pins keep +153.6 ps of setup and +76.6 ps of hold at SS, and +3.9 ps of hold at FF,
+at bank 1, the SRAM nearest the FF window's lower end.
 
 Stage budget
 ------------
@@ -577,12 +577,13 @@ The input minimum was 10 ps up to release 1.0.1, which allowed 23 ps between
 adjacent tiles. The routed top of that release put its eight tile clock pins within
 6.2 ps of each other at SS (170.3 to 176.5 ps, check-clock on the databases that
 make signoff rebuilt), so 13 ps is twice the spread of the whole row.
-The top of release 1.1 (run record "dvt_top routing 5", run F) does not meet it: its
-tile pins lie 17.1 ps apart between tiles 1 and 2 and 16.6 ps between tiles 5 and 6
-at SS, because the SRAM clock feeds load the H-tree after it was balanced. Flat timing
-of both netlists closes every channel there (hold +36.9 ps at FF from tile 5 to tile
-6), which is the reference; the limit stays, and the tree is to be brought back within
-it.
+The top of release 1.1 (run record "dvt_top routing 5", run F) did not meet it: its
+SRAM clock feeds loaded the H-tree after it was balanced, and put tiles 1 and 2
+17.1 ps and tiles 5 and 6 16.6 ps apart at SS. Release 1.1.1 starts each feed at a
+head buffer beside the driver of the net that it taps (`SRAM clock skew`_), and its
+routed top (run record "dvt_top routing 6") has the eight tile clock pins at 167.3 to
+171.2 ps at SS and 100.7 to 103.0 ps at FF, with adjacent tiles at most 3.0 ps apart
+(tiles 3 and 4). check-clock tests the 13 ps at both corners.
 
 The flow repairs hold to 5 ps above zero at every endpoint and to 15 ps at the
 ports. Its SDC counts the inputs from 10 ps and the outputs from -35 ps, because
