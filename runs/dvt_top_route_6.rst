@@ -138,9 +138,11 @@ It converges, and it stays in the stage.
 Results
 -------
 
-Sign-off of the top (``signoff run signoff/dvt_top.toml -j 8 --record``, at commit
-0467874 with the hand-off that commit f7a93e4 holds): SIGNOFF PASS, 31 passed, faults
-11 of 11, with the new ``tile_clock_late``. Clock figures are check-clock's with
+Sign-off of the top (``signoff run signoff/dvt_top.toml -j 8 --record`` in the work
+tree, started at commit 0467874 with the hand-off that commit f7a93e4 holds; commit
+5c9f714, the flat timing check's list, landed while it ran): SIGNOFF PASS, 31 passed,
+faults 11 of 11, with the new ``tile_clock_late``. The release runs at f7a93e4 are in
+run record "release 1.1.1". Clock figures are check-clock's with
 sign-off's extraction (``make check-own``):
 
 .. list-table::
