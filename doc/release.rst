@@ -1,5 +1,134 @@
-Mahanadi-DVT release 1.1
-========================
+Mahanadi-DVT release 1.1.1
+==========================
+
+Release 1.1.1 is the displaced-vertex tagger of release 1.1 with the top's clock tree
+balanced with its SRAM feeds: eight ``dvt_tile`` intersection tiles in one row under
+``dvt_top``, with two event buffers and eight histogram banks, on ASAP7 at 0.891 ns.
+The RTL, the targets, the testbench and the tile's database are those of 1.1.
+
+Its databases are the tile of run record "dvt_tile routing 4" and the top of run
+record "dvt_top routing 6", built by the flow of commit 0467874. Both levels give
+SIGNOFF PASS from the installed ``signoff`` command (version 1.6d), also with the
+release bars (``signoff run --release``) at the release commit f7a93e4, and ``make
+check-own`` passes there. ``make signoff`` ran from a clean clone of f7a93e4 from its
+start to its end (run record "make signoff 5"). Run record "release 1.1.1" lists
+each run and its commit.
+
+Changes in 1.1.1
+----------------
+
+- Each SRAM clock feed starts at a head buffer beside the driver of the net that it
+  taps (commit fff670a). In 1.1 the feeds started beside their SRAMs, and their wires
+  loaded the H-tree's first level and the east region's root net after the tree step
+  had balanced them, which put adjacent tiles 17.1 ps apart and the clock skew at
+  78.5 ps. The tree step now takes the lowest net that lands within 8 ps of the 70 ps
+  goal.
+- The top's ECO stage reads every SRAM against its registers on the routed top at both
+  corners, and moves up or sizes the feed of one that is less than 35 ps ahead at FF
+  (commit 0467874).
+- check-clock tests the 13 ps between adjacent tiles' clock arrivals at both corners,
+  with a planted fault (``tile_clock_late``) that sign-off's faults item sees fail.
+- Flat timing fails on a register clock pin without both clock edges and on a crossing
+  group without a timed path, unless the group is listed as held constant in the mode
+  with its ports, values and reason (commits e370982 and 5c9f714).
+- The stand-in of 1.1 for clock gates whose test enable shift mode holds at 1 is shown
+  on the smallest case, with its cause in the Liberty (tests/probes/icg_test_enable,
+  run record "dvt_top routing 6").
+- The ECO stage's full reroute after ``DRT-1231`` was forced once on a build and
+  converged (``TOP_ECO_FULL_REROUTE=1``).
+
+Figures of 1.1 and 1.1.1
+------------------------
+
+The tile is the same in both. Clock figures are check-clock's with sign-off's
+extraction, the others sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``dvt_top`` 1.1 (routing 5 run F)
+     - ``dvt_top`` 1.1.1 (routing 6)
+   * - placed cells of the top's own
+     - 16,226
+     - 16,144
+   * - cell area (sign-off)
+     - 2,406.1 um2
+     - 2,402.5 um2
+   * - hold buffers
+     - 1,208
+     - 1,140
+   * - SRAM clock delay buffers, heads
+     - 33, none
+     - 7, 10
+   * - setup at SS
+     - +58.0 ps
+     - +38.1 ps
+   * - hold at FF, at SS
+     - +6.2 ps, +27.5 ps
+     - +3.9 ps, +25.9 ps
+   * - tile clock pins at SS
+     - 176.6 to 199.5 ps
+     - 167.3 to 171.2 ps
+   * - adjacent tiles apart, SS and FF
+     - at most 17.1 and 15.4 ps
+     - at most 3.0 and 1.5 ps
+   * - clk skew, SS and FF
+     - 78.5 and 60.0 ps
+     - 59.8 and 46.1 ps
+   * - clk insertion at SS
+     - 344.7 to 423.2 ps
+     - 335.1 to 394.9 ps
+   * - clk insertion at FF
+     - 199.1 to 259.1 ps
+     - 195.5 to 241.6 ps
+   * - clk_axi insertion at SS
+     - 349.5 to 375.7 ps
+     - 347.6 to 373.5 ps
+   * - SRAMs ahead at SS
+     - 60.0 to 74.5 ps
+     - 60.8 to 94.5 ps
+   * - SRAMs ahead at FF
+     - 40.4 to 52.0 ps
+     - 30.5 to 56.6 ps
+   * - SRAM pins: setup at SS, hold at FF and SS
+     - +154.9, +10.7, +60.6 ps
+     - +153.6, +3.9, +76.6 ps
+   * - static IR drop, VDD and VSS
+     - 1.37%, 1.40%
+     - 1.39%, 1.42%
+   * - power on the workload, tiles included
+     - 134.8 mW
+     - 135.0 mW
+   * - worst data slew at SS
+     - 278.8 ps
+     - 276.8 ps
+
+The tile's figures are those of 1.1: 17,337 placed cells, 375 hold buffers, +56.9 ps
+of setup at SS and +3.6 ps of hold at FF, 6.40 mW.
+
+Known limitations of 1.1.1
+--------------------------
+
+- Two SRAMs lie near the ends of their windows: bank 7 94.5 ps ahead at SS (window
+  end 95 ps) and bank 1 30.5 ps ahead at FF (window end 30 ps), where the top's worst
+  hold (+3.9 ps at FF) is. The tree step's estimate misses single SRAMs by up to
+  15 ps once routed, and the ECO stage corrects only an SRAM that is too little ahead
+  at FF (run record "dvt_top routing 6").
+- Setup at SS is +38.1 ps, 19.9 ps less than in 1.1, on the parser's event-number path
+  across the die.
+- The limitations of 1.1 below hold, except the first two, which 1.1.1 closes.
+
+Rebuilding release 1.1
+----------------------
+
+Release 1.1 is commit 74573a2. ``git checkout 74573a2 && make signoff`` rebuilds
+both levels of 1.1 from a clean checkout, with the top of "dvt_top routing 5" run F,
+its hand-off views and sign-off (run record "make signoff 4" gives the steps and their
+times; that make ran over three commits, whose database inputs are those of 74573a2).
+
+Release 1.1
+===========
 
 Release 1.1 is the displaced-vertex tagger of release 1.0.1 with the area and power
 that 1.0.1 spent for no function taken back: eight ``dvt_tile`` intersection tiles in

@@ -268,3 +268,43 @@ area of the level's own logic.
      - as route 4 / route 5 run F
      - as route 4 / route 5 run F
      - make_signoff_4.rst
+   * - route 6, tree step a to c
+     - dvt_top
+     - SRAM feeds from head buffers beside the tapped nets' drivers, three choices of feed: tree step and global route only (placement estimate); b taken
+     - not timed
+     - not timed
+     - not timed
+     - 0 (b)
+     - not run
+     - not measured
+     - dvt_top_route_6.rst
+   * - route 6
+     - dvt_top
+     - routed, ECO with the SRAM step; SIGNOFF PASS (--record and --release); release 1.1.1's top
+     - +38.1
+     - 0
+     - +3.9 (FF), +25.9 (SS)
+     - 0
+     - 0 (beyond stock-block rules)
+     - 2,402.5, 1,140 hold buffers
+     - dvt_top_route_6.rst
+   * - route 6, full reroute
+     - dvt_top
+     - ECO stage forced to its full reroute on route 6's base: 4,131 violations to none in seven iterations, 18 minutes
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 (router)
+     - not measured
+     - dvt_top_route_6.rst
+   * - make signoff 5
+     - both
+     - clean clone of f7a93e4, from start to end on that commit
+     - as route 4 / route 6
+     - 0
+     - as route 4 / route 6
+     - 0
+     - as route 4 / route 6
+     - as route 4 / route 6
+     - make_signoff_5.rst

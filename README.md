@@ -9,62 +9,58 @@ under a top (`dvt_top`) with two event buffers and eight histogram banks.
 
 ![dvt_top, routed](runs/dvt_top.png)
 
-Release 1.1 (doc/release.rst) takes back the area and power that release 1.0.1 spent
-for no function: hold buffers are fixed at their causes (the SRAMs are clocked ahead of
-their registers, the chains are stitched by clock group, the hold margin is kept where
-flat timing needs it), the tile's outline follows its measured growth, and the top's
-outline is derived from what it holds. The RTL, the targets and the testbench are those
-of 1.0.1.
+Release 1.1.1 (doc/release.rst) is release 1.1 with the top's clock tree balanced
+with its SRAM feeds. Each SRAM feed now starts at a head buffer beside the driver of
+the net that it taps, so that the tree's balanced nets no longer carry the feeds'
+wires, and the top's ECO stage reads every SRAM on the routed top and corrects one that
+comes out too little ahead at FF. The eight tile clock pins now lie within 3.9 ps of
+each other, where 1.1 had adjacent tiles 17.1 ps apart, and check-clock tests the
+13 ps between adjacent tiles that the tile port budgets assume. The RTL, the targets,
+the testbench and the tile's database are those of 1.1.
 
-The databases of release 1.1 are the tile of run record "dvt_tile routing 4" and the
-top of run F in run record "dvt_top routing 5", both built by the flow at commit
-d8df63d (the tile's flow is unchanged since d00f4ee). Both give **SIGNOFF PASS** from
-the installed `signoff` command (version 1.6d), with the release bars (`signoff run
---release`) at commit 7f79e5d, and `make check-own` passes there; the tile's figures
-in runs/signoff.csv come from `--record` at f350195 and the top's from `--record` at
-f2f418c (committed in 671b9d3). A clean clone rebuilt both levels to the same
-databases, and its sign-off of each level and `make check-own` passed (run record
-"make signoff 4", which says which steps ran on which commit). Run record "release
-1.1" lists every run. The figures in the table below come from those runs, unless a
-row names another. The commits after 7f79e5d change only records and documents.
-
-One target of the specification is not met: the top's tree puts two pairs of
-adjacent tiles 16.6 and 17.1 ps apart, where the tile port budgets assume 13 ps; flat
-timing closes every channel regardless (see the table and the open list). The earlier
-signed-off state of 1.1 (commits 29f341b and 2a01b36, run records "dvt_tile routing 3"
-and "dvt_top routing 4") is replaced: one own check, check-view-timing, failed on it.
+The databases of release 1.1.1 are the tile of run record "dvt_tile routing 4"
+(unchanged) and the top of run record "dvt_top routing 6", built by the flow at commit
+0467874. Both give **SIGNOFF PASS** from the installed `signoff` command (version
+1.6d), with the release bars (`signoff run --release`) at the release commit f7a93e4,
+and `make check-own` passes there; the top's figures in runs/signoff.csv come from
+`--record` on routing 6 (committed in f7a93e4), the tile's from `--record` at
+f350195. `make signoff` ran from a clean clone of f7a93e4 from its start to its end,
+rebuilt both levels to the same databases and passed (run record "make signoff 5").
+Run record "release 1.1.1" lists every run. The figures in the table below come from
+those runs, unless a row names another. The commits after f7a93e4 change only records
+and documents.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 0.891 ns (1.122 GHz) | tile +56.9 ps, top +58.0 ps setup at SS, routed, sign-off's extraction | dvt_tile routing 4, dvt_top routing 5 run F |
-| hold at every corner | >= 0 | tile +3.6 ps at FF, +20.9 ps at SS; top +6.2 ps at FF (`u_bank_4.write_data[35]_reg` to the scan input of `write_data[31]_reg`), +27.5 ps at SS | the same |
-| across the hierarchy | every channel and boundary | flat timing of both netlists: channels >= 432.2 ps setup at SS and >= 36.9 ps hold at FF; top to tile 0 476.8 ps setup at SS and 18.7 ps hold at FF; tile 7 to top 449.6 ps setup at SS and 33.7 ps hold at FF; in shift mode too, with the clock through the test-enabled clock gates (commit 7f79e5d) | check-flat-timing, dvt_top routing 5 run F |
-| tile views against flat timing | (the hand-off's) | passes at both corners in both modes, per group and per pin (no group reads better through the views than flat by more than -1.2 ps, no pin by more than -1.0 ps); on run F before commit 7f79e5d it failed in shift mode on two scan connections that flat timing left unclocked behind a clock gate | check-view-timing, dvt_top routing 5 run F |
+| core clock at SS, 0.63 V, 100 C | 0.891 ns (1.122 GHz) | tile +56.9 ps, top +38.1 ps setup at SS, routed, sign-off's extraction | dvt_tile routing 4, dvt_top routing 6 |
+| hold at every corner | >= 0 | tile +3.6 ps at FF, +20.9 ps at SS; top +3.9 ps at FF (`u_bank_1.write_data[10]_reg` to bank 1's SRAM), +25.9 ps at SS | the same |
+| across the hierarchy | every channel and boundary | flat timing of both netlists: channels >= 442.3 ps setup at SS and >= 39.6 ps hold at FF; top to tile 0 457.1 ps setup at SS and 18.3 ps hold at FF; tile 7 to top 463.5 ps setup at SS and 19.7 ps hold at FF; in shift mode too; every register clock pin sees both edges, and the groups without a timed path are the listed constant ones (scan_en and scan_mode into tiles 1 to 7) | check-flat-timing, dvt_top routing 6 |
+| tile views against flat timing | (the hand-off's) | passes at both corners in both modes, per group and per pin (no group reads better through the views than flat by more than -1.5 ps, no pin by more than -1.0 ps) | check-view-timing, dvt_top routing 6 |
 | uncertainty | setup 27 ps, hold 8 ps | in every SDC; sign-off sdc passes at both levels | both sign-offs |
-| port budgets | trk_ 400 ps in, tag_ 360 ps out, s_axi_ 890 ps each way | met: setup at SS trk_ +243.1, tag_ +286.6, s_axi_ +257.0 in and +606.3 out; hold at FF +14.7, +35.9, +23.4 and +50.9 ps | dvt_top routing 5 run F |
-| SRAM check margin | setup x1.5, hold x1.2 (specification, "SRAM timing margin") | SRAM pins: setup +154.9 ps at SS, hold +10.7 ps at FF and +60.6 ps at SS | dvt_top routing 5 run F |
-| SRAM clock skew | 50 to 95 ps ahead of the launching registers at SS, 30 to 65 ps at FF (specification, "SRAM clock skew") | 60.0 to 74.5 ps at SS, 40.4 to 52.0 ps at FF | check-clock, dvt_top routing 5 run F |
-| core insertion delay | <= 595 ps to any flop, tiles included | 344.7 to 423.2 ps at SS, 199.1 to 259.1 ps at FF over 15,122 flops | check-clock, dvt_top routing 5 run F |
-| clk_axi insertion | <= 420 ps | 349.5 to 375.7 ps at SS | the same |
-| skew | <= 100 ps per clock | clk 78.5 ps at SS, 60.0 ps at FF; clk_axi 26.2 ps at SS; tile alone 25.8 ps at SS | the same |
-| adjacent tiles' clock | mean arrivals within 13 ps (specification, "Tile port budgets") | **not met**: tile pins 199.5, 199.3, 182.2, 182.0, 176.8, 176.6, 193.2, 193.1 ps at SS; tiles 1 and 2 17.1 ps apart, tiles 5 and 6 16.6 ps (tile 6 later); flat timing closes every channel (worst hold +36.9 ps at FF, tiles 5 to 6); no own check tests it | check-clock, dvt_top routing 5 run F |
-| hold buffers | tile <= 800, top <= 1,500 (release 1.1) | tile 375 (1,419 in 1.0.1), top 1,208 (3,976) | check-hold-buffers, dvt_tile routing 4, dvt_top routing 5 run F |
+| port budgets | trk_ 400 ps in, tag_ 360 ps out, s_axi_ 890 ps each way | met: setup at SS trk_ +212.3, tag_ +273.8, s_axi_ +254.2 in and +618.7 out; hold at FF +18.3, +46.5, +22.8 and +50.6 ps | dvt_top routing 6 (sign-off's timing facts) |
+| SRAM check margin | setup x1.5, hold x1.2 (specification, "SRAM timing margin"); hold at the SRAM pins above 20 ps at SS (release 1.1.1) | SRAM pins: setup +153.6 ps at SS, hold +3.9 ps at FF and +76.6 ps at SS | dvt_top routing 6 |
+| SRAM clock skew | 50 to 95 ps ahead of the launching registers at SS, 30 to 65 ps at FF (specification, "SRAM clock skew") | 60.8 to 94.5 ps at SS, 30.5 to 56.6 ps at FF (bank 7 0.5 ps inside the SS window's end, bank 1 0.5 ps inside the FF window's end) | check-clock, dvt_top routing 6 |
+| core insertion delay | <= 595 ps to any flop, tiles included | 335.1 to 394.9 ps at SS, 195.5 to 241.6 ps at FF over 15,122 flops | check-clock, dvt_top routing 6 |
+| clk_axi insertion | <= 420 ps | 347.6 to 373.5 ps at SS | the same |
+| skew | <= 100 ps per clock; clk <= 65 ps at SS (release 1.1.1) | clk 59.8 ps at SS, 46.1 ps at FF; clk_axi 25.9 ps at SS; tile alone 25.8 ps at SS | the same |
+| adjacent tiles' clock | mean arrivals within 13 ps (specification, "Tile port budgets") | met: tile pins 171.2, 171.0, 170.8, 170.7, 167.6, 167.3, 167.6, 167.6 ps at SS and 103.0 to 100.7 ps at FF; adjacent pairs 0.2, 0.2, 0.1, 3.0, 0.3, 0.3, 0.0 ps apart at SS and at most 1.5 ps at FF (17.1 ps in 1.1) | check-clock, dvt_top routing 6 |
+| hold buffers | tile <= 800, top <= 1,500 (release 1.1) | tile 375 (1,419 in 1.0.1), top 1,140 (3,976; 1,208 in 1.1) | check-hold-buffers, dvt_tile routing 4, dvt_top routing 6 |
 | tile utilization, aspect | 58%, about 1:2 | 58.4% (checked as 58% within one point), 48.60 x 95.04 um (1:1.96) | check-utilization, dvt_tile routing 4 |
 | die area | tile <= 4,850 um2, top <= 74,500 um2 (goals of the locked limits); top <= 65,000 um2 (release 1.1) | tile 4,618.9 um2, top 60,171 um2 (568.512 x 105.84 um) | both sign-offs (goals) |
 | channels | <= 10 um | 5.40 um | check-utilization |
-| SLVT share per level | <= 28% of cells | tile 23.6%, top 6.8% | check-vt |
+| SLVT share per level | <= 28% of cells | tile 23.6%, top 7.0% | check-vt |
 | routing layers | tile M1-M5, top M1-M7, M8-M9 power | as specified; sign-off routing passes at both levels | both sign-offs |
-| static IR drop | <= 2% per rail (tile 0.3%, top 1.7%) | tile 0.19%; top 1.37% VDD, 1.40% VSS | both sign-offs |
-| power | (none) | top 134.8 mW on test=workload at TT, tiles included (135.6 mW in 1.0.1); tile 6.40 mW (6.48 mW) | both sign-offs |
+| static IR drop | <= 2% per rail (tile 0.3%, top 1.7%) | tile 0.19%; top 1.39% VDD, 1.42% VSS | both sign-offs |
+| power | (none) | top 135.0 mW on test=workload at TT, tiles included (134.8 mW in 1.1, 135.6 mW in 1.0.1); tile 6.40 mW (6.48 mW) | both sign-offs |
 | per-jet latency | <= 96 cycles | 58 cycles from the event-end word (56 from the first buffer read) | bench, test=latency |
 | full event | <= 504 cycles | 463 cycles for 16 jets of 16 tracks (JETS = 16) | bench, test=workload |
 | scan | 17 chains, shift at 200 MHz | 17 chains of 119 to 951 stages shift through the final netlists; the tile's 16 chains change clock net 14 times for 15 clock groups | check-scan, tile floorplan check |
 | coverage | 90% of lines and branches | top lines 99.5%, branches 98.8%; tile 99.4% and 96.8% from the top-level bench alone, 100% and 100% with its own bench; no exclusion; the top's in CI | coverage, both sign-offs |
 | mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 30 of 30 and 17 of 20; tile 29 of 30 and 20 of 20 with its own bench (29 of 30 and 18 of 20 from the top-level bench alone, which binds at a release); every survivor has a review row | mutants, both sign-offs |
 | hand-off SDC | (the hand-off's) | every port slack of both levels, both modes and three corners equals sign-off's within 0.001 ps | check-handoff-sdc |
-| size | about 209,000 placed cells, 10 SRAMs | tile 17,337 placed cells (x 8) and the top's own 16,226, about 154,900 in all; 2 + 8 SRAMs | dvt_tile routing 4, dvt_top routing 5 run F |
+| size | about 209,000 placed cells, 10 SRAMs | tile 17,337 placed cells (x 8) and the top's own 16,144, about 154,800 in all; 2 + 8 SRAMs | dvt_tile routing 4, dvt_top routing 6 |
 
 ## Status
 
@@ -87,8 +83,19 @@ freeze, at commit fe15cf6, rewrote two constructs that Icarus could not read. Cl
   `make check-hold-buffers`, with a planted fault; the top's ECO stage moves a register
   whose clock pin slew is over 60 ps at SS to the nearest leaf of its tree, and puts a
   repeater halfway on a long net whose far load is above 85% of the slew limit (four in
-  run F); its router runs with the clock nets' non-default rules set aside (commit
-  d8df63d), which routed run F's changes clean in 12.5 minutes.
+  routing 6); its router runs with the clock nets' non-default rules set aside (commit
+  d8df63d), and its full reroute after `DRT-1231`, forced once on routing 6's base
+  (`TOP_ECO_FULL_REROUTE=1`), converged from 4,131 violations to none in 18 minutes.
+- Release 1.1.1's clock tree: each SRAM feed starts at a head buffer beside the driver
+  of the net that it taps (commit fff670a), which brought the tile clock pins within
+  3.9 ps of each other and the skew to 59.8 ps at SS; the ECO stage reads each SRAM on
+  the routed top and corrects one that is too little ahead at FF (commit 0467874).
+  check-clock tests the 13 ps between adjacent tiles at both corners, with a planted
+  fault (`tile_clock_late`).
+- Flat timing fails on a register clock pin without both edges and on a crossing group
+  without a timed path unless it is listed as held constant, with its reason (commits
+  e370982, 5c9f714); it was seen to fail on run F without the test-enable stand-in, and
+  on routing 6 before tile 6's group was listed.
 - The tile's chains end on buffers beside their `scan_out` pins, and check-view-timing
   compares each pin as well as each group (commit bd1e778; the planted optimistic view
   fails it).
@@ -105,38 +112,24 @@ freeze, at commit fe15cf6, rewrote two constructs that Icarus could not read. Cl
 
 Open and weaknesses:
 
-- `make signoff` has not run from its start to its end on one commit: the clean
-  clone of run record "make signoff 4" built on 121095d and d8df63d, and its top
-  sign-off and `make check-own` were run again by hand on 7f79e5d, after changes that
-  reach no database.
-- The specification's tile port budgets assume that adjacent tiles' mean clock
-  arrivals lie within 13 ps; on run F tiles 1 and 2 lie 17.1 ps apart and tiles 5 and
-  6 16.6 ps at SS (4.6 ps over the whole row on the first 1.1 databases). Flat timing
-  of both netlists closes every channel (worst hold +36.9 ps at FF, tiles 5 to 6), so
-  the channels are met, but the tile's own constraints no longer cover them by
-  themselves. No own check tests the 13 ps; the cause is the one below.
-- Clock skew at SS is 78.5 ps at the top (59.5 ps in routing 4; limit 100), and
-  traced (run record "dvt_top routing 5", "The clock skew"): the SRAM feeds chosen by
-  commit 56e60df load the H-tree's first level and the east region's root net after
-  the tree step has balanced them, which spreads the tile clock pins over 24 ps and
-  makes the east region 20 ps late. Trials that held the feeds at or below each
-  region's root gave 99.8 and 89.3 ps (read by the ECO stage, unsigned); the one at
-  89.3 ps put the tile pins within 5.2 ps, which would meet the 13 ps, but two feeds left on
-  the east root net still made that region 14 ps late. Keeping every feed off the
-  root nets, or balancing again after the feeds, is open. Four SRAMs still hang on four to seven delay buffers from the
-  H-tree.
-- The top's worst hold is +6.2 ps at FF, inside the top (`u_bank_4.write_data[35]_reg`
-  to the scan input of `write_data[31]_reg`); the SRAM pins keep +10.7 ps at FF.
-- The ECO stage's fall-back to a full reroute after `DRT-1231` has not completed on a
-  build: with the non-default rules set aside, run F did not need it, and in run E,
-  before that change, the full reroute stood at 163 violations from its eighth
-  iteration and was stopped.
+- The SRAM clock windows are met with little room at two SRAMs: bank 7 is 94.5 ps
+  ahead at SS against the window's 95 ps end, and bank 1 30.5 ps ahead at FF against
+  its 30 ps end; the top's worst hold, +3.9 ps at FF, is at bank 1's write data. The
+  tree step's placement estimate misses single SRAMs by up to 15 ps either way once
+  routed. The ECO stage corrects an SRAM that is too little ahead at FF only, and when
+  it sizes a feed's head it routes the balanced net that the head taps again, which
+  moved the SRAMs fed from the east tap about 5 ps further ahead on routing 6 (run
+  record "dvt_top routing 6"). It reads FF about 5 ps lower than check-clock.
+- Setup at SS fell from +58.0 ps (1.1) to +38.1 ps, on the parser's event-number path
+  from `u_axi_regs.enable_reg` across the die.
 - The flat and view timing checks hold the clock gates' test enables at 0 in shift
-  mode, since OpenSTA passes no clock edge through an ASAP7 ICG whose test enable is
-  held at 1; sign-off times those registers with the enable at 1.
-- Bank 2's SRAM clock is 60.0 ps ahead of its registers at SS, 10 ps inside the
-  window's lower end; every SRAM lies between 60.0 and 74.5 ps at SS and 40.4 and
-  52.0 ps at FF.
+  mode. OpenSTA in the installed OpenROAD disables the gate's unconditioned clock arc
+  when the conditional arc's condition (ENA + !ENA * SE) is true at SE = 1, and that
+  arc has a fall delay only (tests/probes/icg_test_enable); sign-off times those
+  registers with the enable at 1.
+- Flat timing judges groups, not pins: a pin without a timed path inside a timed
+  group is not flagged (tile 0 takes scan_en, scan_mode and its tied-off result inputs
+  in the group that the track stream times).
 - The top's mutant run leaves three control survivors (99, 102, 103), and sign-off
   sets aside mutants 22 (row V2) and 27 (an event buffer's chip enable, idle pins
   only). The tile's leaves mutant 29, and at a release, where only the top-level
@@ -186,7 +179,9 @@ The flow redoes an ORFS stage when its inputs or its variables change, but not w
 only a hook script that the stage sources (flow/dvt_top/*.tcl, flow/dvt_tile/*.tcl)
 changes: after such a change, `make top-clean` or `make tile-clean` (or removing that
 stage's results and those after it) makes the next build run it again. `make
-top-final` always runs the top's ECO stage again.
+top-final` always runs the top's ECO stage again. `make top-final TOP_ECO_FULL_REROUTE=1` makes the
+ECO stage reroute every signal net outside the clock tree, as it does by itself after
+the router stops with `DRT-1231`.
 
 ## Layout of the repository
 
