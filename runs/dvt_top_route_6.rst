@@ -247,4 +247,7 @@ slack of the hand-off SDC equals sign-off's within 0.001 ps (check-handoff-sdc, 
 levels, both modes, three corners).
 
 Not run: the flow's ``make lvs`` (it fails as installed), and the ECO's SRAM step on a
-build whose head moves up the tree (no SRAM on routing 6 took that branch).
+build whose head moves up the tree (no SRAM on routing 6 took that branch). The
+trials were judged by the tile pins, the skew over all flops and the SRAM windows at
+the tree step; the region roots' arrivals after the feeds were not read one by one,
+and the global route was judged by its overflow only.
