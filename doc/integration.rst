@@ -340,8 +340,12 @@ Ports                              Clock        Functional mode              Shi
 =================================  ===========  ===========================  ===========
 
 The ``trk_`` inputs reach their register through buffers alone (an input buffer and
-two to four hold buffers on the present top), and the ``tag_`` outputs and every
-AXI4-Lite output, the ready signals included, are driven straight from flops.
+two to four hold buffers on the present top). The ``tag_`` outputs and the other
+AXI4-Lite outputs are driven straight from flops, but ``s_axi_awready``,
+``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are each a
+flop ANDed with the inverted AXI reset. That reset comes from the last flop of its
+synchronizer in functional mode and from ``s_axi_aresetn`` itself while
+``scan_mode`` is 1, so in scan mode the five outputs follow that pin combinationally.
 ``scan_en`` and ``scan_mode`` are held static in each mode.
 
 Clock reference

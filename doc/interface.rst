@@ -193,10 +193,11 @@ copies shadow to active. The configuration sender in the core compares the map w
 what it has sent and sends every register that differs, so the map and the tiles
 come back into step after any write or reset.
 
-An event uses exactly the map's values of the cycle in which the scheduler issues
-its first stream word, and the scheduler issues it only when the map is in step
-with the tiles. A write is first used by the first event whose first stream word
-the scheduler issues after the write is in the map and has been sent. At the ports
+An event uses exactly the map's values of the cycle before the one in which the
+scheduler issues its first stream word, and the scheduler starts it only when the map
+is in step with the tiles in that cycle. A write is first used by the first event
+whose first stream word the scheduler issues after the write is in the map and has
+been sent. At the ports
 this gives the rule that every tag of an event agrees with one configuration, which
 is the map as it stood in some cycle between that event's ``event_end`` word on
 ``trk_data`` and its first tag word.
@@ -216,9 +217,10 @@ reset must stay low for at least 16 cycles of its own clock (``clk`` for ``rst_n
 
 While the core is in reset, words on ``trk_`` are ignored and ``tag_valid`` is 0.
 While the AXI domain is in reset, ``s_axi_awready``, ``s_axi_wready`` and
-``s_axi_arready`` are 0, so no transfer is accepted. The master resets its own side
-with ``s_axi_aresetn`` as AXI requires, and a transfer already accepted when the reset
-reaches the slave gets no response.
+``s_axi_arready`` are 0, so no transfer is accepted, and ``s_axi_bvalid`` and
+``s_axi_rvalid`` are 0. The master resets its own side with ``s_axi_aresetn`` as AXI
+requires, and a transfer already accepted when the reset reaches the slave gets no
+response.
 
 .. list-table::
    :header-rows: 1
@@ -255,7 +257,9 @@ Ports                Clock        Delay outside the block                      M
 ===================  ===========  ===========================================  =====
 
 Inside, the ``trk_`` inputs reach their register within two buffers of the pin, and
-the ``tag_`` outputs are driven straight from a flop. The resets are synchronized and
+the ``tag_`` outputs are driven straight from a flop. The AXI4-Lite ready and
+response valid outputs are each a flop gated by the synchronized AXI reset, and the
+other AXI4-Lite outputs come straight from flops. The resets are synchronized and
 are only bounded from the pin to the synchronizer's first flop, and ``scan_en`` and
 ``scan_mode`` are static in each mode. The scan chain ports have budgets of the
 block's own, which the specification's "Top port budgets" section gives.

@@ -198,11 +198,14 @@ the whole map is sent after every core reset. An AXI reset returns the map to it
 defaults, and every register that then differs is sent. Because the sender compares
 rather than walks a pointer, a write accepted during such a resend is always sent.
 
-The scheduler looks at this state only when it starts an event, so an event uses
-exactly the map's values of the cycle in which its first stream word is issued. A
-write sent in the next cycle must not reach tile 0 before that word does. The
-configuration bus from the sender to tile 0 is therefore at least as long, in
-register stages, as the stream path from the scheduler's check to tile 0.
+The scheduler looks at this state only in the cycle in which it decides to start an
+event, the cycle before it issues the event's first stream word, so an event uses
+exactly the map's values of that cycle. A register sent in the next cycle would reach
+tile 0's shadow one edge before the first word copies it there, so the sender sends
+nothing in a cycle that follows one in which the map was in step. This delays the
+first register of every change by one cycle. A register sent later reaches each
+tile's shadow at the earliest at the edge at which the word copies it, and lands
+after the copy, because the bus and the stream both advance one tile a cycle.
 
 
 Pair arithmetic
@@ -1116,7 +1119,7 @@ written, so that events are draining and pairs are in the row when the reset com
 ``COS_CUT`` write and a ``TAGS_SENT`` read are then handshaken at one ``clk_axi`` edge
 H, and a ``STATUS`` read at H + 8. The reset reaches the logic at H - 3 in the first
 round and one ``clk`` cycle later in each round after, up to H + 11. This covers every
-cycle of the write from its handshake until tile 7 holds the value at H + 10, and
+cycle of the write from its handshake until tile 7 holds the value at H + 11, and
 every cycle of each read from the core-domain value that it returns (the one before
 its handshake) to its response at H + 2 or H + 10. The AXI logic is reset at
 ``clk_axi`` edges only, so an AXI reset alone falls in each of the two ``clk`` cycles of
@@ -1167,6 +1170,15 @@ write or of the defaults.
    * - Input in the first cycle after an AXI reset
      - ``reset_axi``
      - 10
+   * - AXI reset clearing the map from three cycles after to three cycles before the
+       scheduler's first chance to start an event: the event uses the map before the
+       reset or the defaults, whole
+     - ``reset_axi``
+     - AXI reset at an event start
+   * - Ready signals and response valids at 0 from the edge after the AXI logic enters
+       reset until the edge after it leaves
+     - ``reset_axi``, ``reset_both``
+     - the AXI monitor
 
 Every read of ``TAGS_SENT`` and ``STATUS`` in every run is checked against the edge at
 which it was taken. A read taken at the edge at which the core reset reaches the

@@ -897,9 +897,12 @@ module dvt_top_tb;
   bit response_r_held = 0;
   logic [33:0] held_read = '0;
 
+  // The AXI logic enters reset at the second clk_axi edge after the one that first samples the pin low and
+  // leaves it at the second after the one that first samples it high. No transfer and no response may
+  // complete at the edges from the one after it enters to the one after it leaves.
   function automatic bit axi_in_reset(longint clock_edge);
-    return axi_fall_seen && clock_edge >= axi_fall_edge + 2 * (RESET_STAGES + 1)
-           && (!axi_pin_high || clock_edge <= axi_rise_edge + 2 * (RESET_STAGES - 1));
+    return axi_fall_seen && clock_edge >= axi_fall_edge + 2 * RESET_STAGES
+           && (!axi_pin_high || clock_edge <= axi_rise_edge + 2 * RESET_STAGES);
   endfunction
 
   function automatic void accept_write(longint clock_edge);
@@ -1026,7 +1029,7 @@ module dvt_top_tb;
     clock_edge = cycle + 1;
 
     // AXI reset: pending transfers are gone once the reset reaches the logic
-    if (axi_clear_due && clock_edge >= axi_fall_edge + 2 * (RESET_STAGES + 1)) begin
+    if (axi_clear_due && clock_edge >= axi_fall_edge + 2 * RESET_STAGES) begin
       axi_clear_due = 0;
       axi_judged = 1;
       writes_waiting.delete();
@@ -2698,6 +2701,67 @@ module dvt_top_tb;
     check_counters();
 
     for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) reset_round(AXI_ALONE, offset);
+    for (int lead = -3; lead <= 3; lead++) axi_reset_at_event_start(lead);
+    check_counters();
+  endtask
+
+  // An AXI reset that changes the map in each cycle around the start of an event, with every cut and
+  // threshold away from its default. The event must use the map before the reset or the defaults, never a
+  // mix of the two such as the defaults of the registers that the configuration sender sends first. Its
+  // first half of jets tells the map before the reset from every such mix, its second half the defaults.
+  task automatic axi_reset_at_event_start(int lead);
+    map_t previous;
+    map_t mixed;
+    map_t mixes[$];
+    word_list_t words;
+    word_list_t more;
+    longint fall;
+    longint last;
+    int errors_before;
+    string when;
+    event_plan plan;
+
+    wait_drained();
+    write_differing(random_far_map());
+    wait_cycles(40);
+    previous = current_map();
+    mixed = previous;
+    for (int address = COS_CUT; address < BIN_THRESHOLD; address += 4) begin
+      mixed = apply_write(mixed, 8'(address), map_register(DEFAULT_MAP, 8'(address)), 4'hF);
+      mixes.push_back(mixed);
+    end
+    words = telling_event(previous, mixes, JETS / 2, 0, 0);
+    more = telling_event(DEFAULT_MAP, mixes, JETS / 2, 0, 0);
+    words[words.size() - 1][63] = 1'b0;
+    words = {words, more};
+
+    // The pin falls before the clk_axi edge fall and the map takes the defaults at fall + 2 * RESET_STAGES.
+    // The scheduler can start the event two edges after the edge that takes its last word, so it decides
+    // lead edges after the map changes.
+    fall = cycle + words.size() + 20;
+    if (fall % 2 == 0) fall++;
+    last = fall + 2 * RESET_STAGES - 2 + lead;
+    foreach (words[i]) word_at[last - words.size() + 1 + i] = words[i];
+    axi_low_at = fall;
+    axi_high_at = fall + 2 * AXI_RESET_CYCLES;
+    plan = new();
+    plan.label = "AXI reset at an event start";
+    plans.push_back(plan);
+    tags_minimum += JETS;
+    errors_before = errors;
+    wait_input_sent();
+    while (!s_axi_aresetn || cycle <= axi_high_at) @(negedge clk);
+    axi_low_at = -1;
+    axi_high_at = -1;
+    wait_drained();
+    if (lead < 0) when = $sformatf("%0d cycles after", -lead);
+    else when = $sformatf("%0d cycles before", lead);
+    if (errors > errors_before || !plan.finished || plan.mismatches > 0)
+      fail($sformatf("AXI reset at an event start: the map took the defaults %s the scheduler could first start %s",
+                     when, "the event, which used neither the map before the reset nor the defaults"));
+    else
+      $display("AXI reset at an event start passes: the map took the defaults %s the scheduler could first start %s",
+               when, "the event, which used one of them");
   endtask
 
   // Both resets from a random state, each released in either clk cycle of a clk_axi period

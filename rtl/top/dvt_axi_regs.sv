@@ -1,7 +1,8 @@
 // AXI4-Lite slave and register map. A write is taken when both AW and W are valid, a read when AR is valid,
 // each with one transfer outstanding. The ready signals are registered, so a channel's ready rises the
-// cycle after its valid and the handshake follows. Counters and status come from the core domain, which
-// is synchronous to clk_axi, and are read directly.
+// cycle after its valid and the handshake follows. The ready and response valid outputs are held at 0
+// while axi_reset is 1. Counters and status come from the core domain, which is synchronous to clk_axi,
+// and are read directly.
 module dvt_axi_regs
   import dvt_pkg::*;
 (
@@ -66,28 +67,33 @@ module dvt_axi_regs
   localparam logic [1:0] RESPONSE_SLVERR = 2'b10;
 
   logic        write_ready;
+  logic        write_response_valid;
   logic        write_accept;
   logic [5:0]  write_index;
   logic        write_error;
   logic [14:0] write_mask;
 
   logic        read_ready;
+  logic        read_response_valid;
   logic        read_accept;
   logic [5:0]  read_index;
   logic        read_error;
   logic [31:0] read_value;
 
   // Write channel
-  // AWREADY and WREADY are one register, so AW and W are always taken together.
-  assign s_axi_awready = write_ready;
-  assign s_axi_wready = write_ready;
-  assign write_accept = write_ready && s_axi_awvalid && s_axi_wvalid;
+  // AWREADY and WREADY are one register, so AW and W are always taken together. The registers that drive
+  // the ready and response valid outputs can be set at the edge at which axi_reset rises and are cleared
+  // only at the next one, so the outputs are gated with the reset to keep that first cycle of the reset
+  // free of handshakes.
+  assign s_axi_awready = write_ready && !axi_reset;
+  assign s_axi_wready = write_ready && !axi_reset;
+  assign write_accept = s_axi_awready && s_axi_awvalid && s_axi_wvalid;
 
   always_ff @(posedge clk_axi) begin
     if (axi_reset) begin
       write_ready <= 1'b0;
     end else begin
-      write_ready <= s_axi_awvalid && s_axi_wvalid && !write_ready && !s_axi_bvalid;
+      write_ready <= s_axi_awvalid && s_axi_wvalid && !write_ready && !write_response_valid;
     end
   end
 
@@ -123,27 +129,29 @@ module dvt_axi_regs
   end
 
   // Write response
+  assign s_axi_bvalid = write_response_valid && !axi_reset;
+
   always_ff @(posedge clk_axi) begin
     if (axi_reset) begin
-      s_axi_bvalid <= 1'b0;
+      write_response_valid <= 1'b0;
       s_axi_bresp <= RESPONSE_OKAY;
     end else if (write_accept) begin
-      s_axi_bvalid <= 1'b1;
+      write_response_valid <= 1'b1;
       s_axi_bresp <= write_error ? RESPONSE_SLVERR : RESPONSE_OKAY;
     end else if (s_axi_bready) begin
-      s_axi_bvalid <= 1'b0;
+      write_response_valid <= 1'b0;
     end
   end
 
   // Read channel
-  assign s_axi_arready = read_ready;
-  assign read_accept = read_ready && s_axi_arvalid;
+  assign s_axi_arready = read_ready && !axi_reset;
+  assign read_accept = s_axi_arready && s_axi_arvalid;
 
   always_ff @(posedge clk_axi) begin
     if (axi_reset) begin
       read_ready <= 1'b0;
     end else begin
-      read_ready <= s_axi_arvalid && !read_ready && !s_axi_rvalid;
+      read_ready <= s_axi_arvalid && !read_ready && !read_response_valid;
     end
   end
 
@@ -172,15 +180,17 @@ module dvt_axi_regs
     endcase
   end
 
+  assign s_axi_rvalid = read_response_valid && !axi_reset;
+
   always_ff @(posedge clk_axi) begin
     if (axi_reset) begin
-      s_axi_rvalid <= 1'b0;
+      read_response_valid <= 1'b0;
       s_axi_rresp <= RESPONSE_OKAY;
     end else if (read_accept) begin
-      s_axi_rvalid <= 1'b1;
+      read_response_valid <= 1'b1;
       s_axi_rresp <= read_error ? RESPONSE_SLVERR : RESPONSE_OKAY;
     end else if (s_axi_rready) begin
-      s_axi_rvalid <= 1'b0;
+      read_response_valid <= 1'b0;
     end
   end
 

@@ -36,6 +36,7 @@ module dvt_config_sender
   logic [REGISTERS-1:0] sent_valid;
 
   logic [REGISTERS-1:0] differs;
+  logic        was_in_sync;
   logic [REGISTERS-1:0] select;
   logic [2:0]  select_index;
   logic [15:0] select_data;
@@ -51,13 +52,24 @@ module dvt_config_sender
   assign differs[COUNT_INDEX] = !sent_valid[COUNT_INDEX] || (count_threshold_shadow != count_threshold);
   assign differs[BIN_INDEX] = !sent_valid[BIN_INDEX] || (bin_threshold_shadow != bin_threshold);
 
-  // in_sync is not registered, so it holds for the map of the cycle in which it is sampled. A stream word
-  // issued after that cycle reaches every tile behind the writes sent so far, because the bus and the
-  // stream both advance one tile a cycle.
+  // in_sync is not registered, so it holds for the map of the cycle in which it is sampled.
   assign in_sync = !(|differs);
 
+  // Nothing is sent in the cycle after one in which the map was in step. The scheduler may have started an
+  // event on that cycle's map, and a register sent now would reach tile 0's shadow copy one edge before the
+  // event's first word copies shadow to active there. From the next cycle on, a write lands in each tile's
+  // shadow at the earliest at the edge of that copy, after it, because the bus and the stream both advance
+  // one tile a cycle.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      was_in_sync <= 1'b0;
+    end else begin
+      was_in_sync <= in_sync;
+    end
+  end
+
   // Lowest differing register
-  assign select = differs & (~differs + 1'b1);
+  assign select = was_in_sync ? '0 : differs & (~differs + 1'b1);
 
   always_comb begin
     select_index = 3'd0;
