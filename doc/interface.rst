@@ -148,27 +148,27 @@ returns 0. ``bresp[0]`` and ``rresp[0]`` are always 0.
 Register map
 ------------
 
-=======  ===================  ======  ======  ====================================  ==========
-Address  Name                 Access  Bits    Field                                 Reset
-=======  ===================  ======  ======  ====================================  ==========
-0x00     ``CONTROL``          rw      [0]     enable                                1
-0x04     ``COS_CUT``          rw      [14:0]  minimum c13, signed Q2.13             0x0000
-0x08     ``SIN_CUT``          rw      [13:0]  minimum s13, unsigned                 0x0008
-0x0C     ``IP_MIN``           rw      [13:0]  minimum abs(d), 20 um                 0x0000
-0x10     ``IP_MAX``           rw      [13:0]  maximum abs(d), 20 um                 0x2000
-0x14     ``QUALITY``          rw      [3:0]   quality bits both tracks must have    0x0
-0x18     ``COUNT_THRESHOLD``  rw      [10:0]  minimum count for the tag             3
-0x1C     ``BIN_THRESHOLD``    rw      [4:0]   minimum bin for the tag               4
-0x20     ``EVENTS_TAKEN``     ro      [31:0]  events taken into a buffer            0
-0x24     ``EVENTS_DROPPED``   ro      [31:0]  events dropped, both buffers busy     0
-0x28     ``TAGS_SENT``        ro      [31:0]  tag words sent                        0
-0x2C     ``TRACKS_DROPPED``   ro      [31:0]  tracks beyond the 16th of a kept jet  0
-0x30     ``JETS_DROPPED``     ro      [31:0]  jets beyond the JETS-th of an event   0
-0x34     ``STATUS``           ro      [0]     map in step with the tiles            live
-0x34     ``STATUS``           ro      [1]     bank zero sweep running               live
-0x34     ``STATUS``           ro      [2]     core in reset                         live
-0x38     ``ID``               ro      [31:0]  identifier                            0x44565401
-=======  ===================  ======  ======  ====================================  ==========
+=======  ===================  ======  ======  ==========================================================  ==========
+Address  Name                 Access  Bits    Field                                                       Reset
+=======  ===================  ======  ======  ==========================================================  ==========
+0x00     ``CONTROL``          rw      [0]     enable                                                      1
+0x04     ``COS_CUT``          rw      [14:0]  minimum c13, signed Q2.13                                   0x0000
+0x08     ``SIN_CUT``          rw      [13:0]  minimum s13, unsigned                                       0x0008
+0x0C     ``IP_MIN``           rw      [13:0]  minimum abs(d), 20 um                                       0x0000
+0x10     ``IP_MAX``           rw      [13:0]  maximum abs(d), 20 um                                       0x2000
+0x14     ``QUALITY``          rw      [3:0]   quality bits both tracks must have                          0x0
+0x18     ``COUNT_THRESHOLD``  rw      [10:0]  minimum count for the tag                                   3
+0x1C     ``BIN_THRESHOLD``    rw      [4:0]   minimum bin for the tag                                     4
+0x20     ``EVENTS_TAKEN``     ro      [31:0]  events taken into a buffer                                  0
+0x24     ``EVENTS_DROPPED``   ro      [31:0]  events dropped, both buffers busy                           0
+0x28     ``TAGS_SENT``        ro      [31:0]  tag words sent                                              0
+0x2C     ``TRACKS_DROPPED``   ro      [31:0]  tracks beyond the 16th of a kept jet                        0
+0x30     ``JETS_DROPPED``     ro      [31:0]  jets beyond the JETS-th of an event                         0
+0x34     ``STATUS``           ro      [0]     map in step with the tiles                                  live
+0x34     ``STATUS``           ro      [1]     bank zero sweep running, and 1 while the core is in reset   live
+0x34     ``STATUS``           ro      [2]     core in reset                                               live
+0x38     ``ID``               ro      [31:0]  identifier                                                  0x44565401
+=======  ===================  ======  ======  ==========================================================  ==========
 
 The cuts are compared with c13, s13, abs(d) and the quality bits as the
 specification's section "Pair arithmetic" defines. With the reset values a pair
@@ -178,9 +178,10 @@ lies at r >= 1 mm (bin 4). The register map is reset by ``s_axi_aresetn`` only.
 
 The five counters count in the core domain, are reset by the core reset, wrap at
 2^32 and are read directly from ``clk_axi``. They count events, jets and tracks only
-of events that the parser takes. A disabled event is counted nowhere, an event
-dropped because both buffers were busy counts once in ``EVENTS_DROPPED`` and
-nowhere else, and a dropped jet counts once in ``JETS_DROPPED`` whatever its length.
+of events that the parser takes. A disabled event is counted nowhere, even when both
+buffers are busy. An event dropped because both buffers were busy counts once in
+``EVENTS_DROPPED`` and nowhere else, and a dropped jet counts once in
+``JETS_DROPPED`` whatever its length.
 
 
 Configuration in the tiles
@@ -279,15 +280,19 @@ may rely on.
    * - Case
      - Outcome
    * - AXI write and read to one register in the same cycle
-     - Both are taken. The read returns the value before the write.
+     - Both are taken. The read returns the value before the write. A write is in the
+       map from the ``clk_axi`` edge of its address and data handshake, so a read taken
+       at a later edge returns the new value.
    * - Two writes to one register
      - The later one wins. With one outstanding write they complete in the order of
        their write responses.
    * - Read of a counter near what it counts
      - The order is free. A counter registers its increment first, so
        ``TAGS_SENT`` includes a tag word from the second ``clk`` cycle after its
-       ``tag_valid``, and the other counters follow the input words that they count
-       by a few cycles. A read in between returns the count before or after the
+       ``tag_valid``. ``EVENTS_TAKEN`` and ``EVENTS_DROPPED`` include an event from the
+       third ``clk`` cycle after its first word is on ``trk_data``, ``TRACKS_DROPPED`` a
+       track from the third cycle after that track, and ``JETS_DROPPED`` a jet from the
+       third cycle after its last word. A read in between returns the count before or after the
        increment, never a mixture.
    * - Write to a cut or threshold while jets are in flight
      - The write goes to the shadow copies. Events already started finish with their
@@ -307,7 +312,9 @@ may rely on.
        and give their tags as usual.
    * - An event starts while both buffers are busy (filling, full or draining)
      - The whole event is dropped, ``EVENTS_DROPPED`` counts it once and its event
-       number is used up. It gives no tags.
+       number is used up. It gives no tags. A draining buffer is free for an event
+       whose first word is on ``trk_data`` at most 32 cycles before the last tag word
+       of the event that it held is on ``tag_data``.
    * - A jet of more than 16 tracks
      - The first 16 tracks are kept. Each further track is counted in
        ``TRACKS_DROPPED``.

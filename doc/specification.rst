@@ -725,8 +725,8 @@ total                                          42 + L = 56
 
 The plan estimated 45 + P with P = 22 to 26, at most 75 cycles. The built figure is
 56 cycles against the limit of 96. The testbench measured 58 cycles from the jet's
-``event_end`` word (see `Measured figures`_), which adds the parser and the buffer
-hand-over.
+``event_end`` word, counted as `Measured figures`_ gives, which adds two cycles for the
+parser and the buffer hand-over.
 
 Event time
 ----------
@@ -747,9 +747,9 @@ JETS   T_event at L = 14          Bound              Margin
 =====  =========================  =================  ================
 
 The plan estimated about 480 cycles at 16 jets, with P = 30. At JETS = 16 the
-testbench measured 463 cycles from the ``event_end`` word to the last tag, which is
-461 plus two cycles for the parser and the buffer hand-over. The next event's first read follows the previous
-event's last tag by three cycles at the earliest (see `Pair scheduler and passes`_),
+testbench measured 463 cycles from the ``event_end`` word to the last tag, counted as
+`Measured figures`_ gives, which is 461 plus two cycles for the parser and the buffer
+hand-over. The next event's first read follows the previous event's last tag by three cycles at the earliest (see `Pair scheduler and passes`_),
 so a full event holds the row for 464 cycles. Full events fit in 504 cycles at every
 JETS from 8 to 16. Below 12 jets we also hold the scaled bound of JETS x 42 cycles,
 which is the 12-jet rate of 42 cycles per jet.
@@ -1189,10 +1189,13 @@ Sign-off repeats every run on the netlists from three random starts and from all
 Measured figures
 ================
 
-The testbench cannot see the buffer reads, so it measures from the cycle in which an
-event's last word (with ``event_end``) is on ``trk_data``. That adds the parser and
-the buffer hand-over to the figures above, so a measured figure is an upper bound of
-the specified one.
+The testbench cannot see the buffer reads, so it counts from the ``clk`` edge that
+samples an event's last word (with ``event_end``) to the ``clk`` edge at which
+``tag_valid`` rises for the tag word. That adds two cycles for the parser and the
+buffer hand-over to the figures above, so a measured figure is an upper bound of the
+specified one. Counted instead from the cycle in which the ``event_end`` word is on
+``trk_data`` to the cycle in which the tag word is on ``tag_data``, each figure is one
+cycle larger (59 and 464, and 248 for a full event at JETS = 8).
 
 .. list-table::
    :header-rows: 1
@@ -1203,14 +1206,14 @@ the specified one.
      - Expected
      - Measured
    * - ``jet_latency_cycles``
-     - ``test=latency``: one jet of 16 tracks alone, from its ``event_end`` word to
-       its tag word
+     - ``test=latency``: one jet of 16 tracks alone, from the edge that samples its
+       ``event_end`` word to the edge at which ``tag_valid`` rises for its tag
      - 56 + 2 for the parser and the hand-over, against 96
      - 58
    * - ``event_cycles``
      - ``test=workload``: events every 504 cycles, four of them full (16 jets of 16
-       tracks at JETS = 16), the largest time from an event's ``event_end`` word to
-       its last tag word
+       tracks at JETS = 16), the largest time from the edge that samples an event's
+       ``event_end`` word to the edge at which ``tag_valid`` rises for its last tag
      - 461 + 2 for the parser and the hand-over, against 504
      - 463
 

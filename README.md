@@ -54,8 +54,8 @@ and documents.
 | routing layers | tile M1-M5, top M1-M7, M8-M9 power | as specified; sign-off routing passes at both levels | both sign-offs |
 | static IR drop | <= 2% per rail (tile 0.3%, top 1.7%) | tile 0.19%; top 1.39% VDD, 1.42% VSS | both sign-offs |
 | power | (none) | top 135.0 mW on test=workload at TT, tiles included (134.8 mW in 1.1, 135.6 mW in 1.0.1); tile 6.40 mW (6.48 mW) | both sign-offs |
-| per-jet latency | <= 96 cycles | 58 cycles from the event-end word (56 from the first buffer read) | bench, test=latency |
-| full event | <= 504 cycles | 463 cycles for 16 jets of 16 tracks (JETS = 16) | bench, test=workload |
+| per-jet latency | <= 96 cycles | 58 cycles from the `clk` edge that samples the `event_end` word to the edge at which `tag_valid` rises (56 from the first buffer read; 59 from the cycle of the `event_end` word on `trk_data` to the cycle of the tag word on `tag_data`) | bench, test=latency |
+| full event | <= 504 cycles | 463 cycles for 16 jets of 16 tracks (JETS = 16), counted between the same edges (464 counted by cycles on the ports) | bench, test=workload |
 | scan | 17 chains, shift at 200 MHz | 17 chains of 119 to 951 stages shift through the final netlists; the tile's 16 chains change clock net 14 times for 15 clock groups | check-scan, tile floorplan check |
 | coverage | 90% of lines and branches | top lines 99.5%, branches 98.8%; tile 99.4% and 96.8% from the top-level bench alone, 100% and 100% with its own bench; no exclusion; the top's in CI | coverage, both sign-offs |
 | mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 30 of 30 and 17 of 20; tile 29 of 30 and 20 of 20 with its own bench (29 of 30 and 18 of 20 from the top-level bench alone, which binds at a release); every survivor has a review row | mutants, both sign-offs |
