@@ -426,10 +426,14 @@ dict for {inst_name pins} $sram_insts {
     }
   }
 
-  # Each net, early enough for the goal, with the delay stages that bring
-  # it nearest. The lowest net that lands within CLOCK_SRAM_NEAR ps of the
-  # goal wins, else the one that lands nearest. One delay stage is worth 25
-  # to 55 ps, so the nearest early net alone can miss the goal by half a
+  # Each net, with the delay stages that bring it nearest the goal. A net
+  # that is already later than the goal serves without delay stages. The
+  # lowest net that lands within CLOCK_SRAM_NEAR ps of the goal wins, else
+  # the one that lands nearest. Before nets later than the goal were taken,
+  # bank 4 of the first tree on the RTL of commit 141afde went to the
+  # H-tree's first level, -43.2 ps with its one stage (-23.3 ps at FF),
+  # where the east root net read -65.6 ps unaided. One delay stage is worth
+  # 25 to 65 ps, so the nearest early net alone can miss the goal by half a
   # stage: bank 0 once landed at -48.6 ps, and -32.8 ps once routed,
   # outside the window's -50 ps end. A feed from high in the tree has a
   # long wire and few cells, and so less skew at FF than the registers'
@@ -442,7 +446,17 @@ dict for {inst_name pins} $sram_insts {
   foreach candidate $candidates {
     feed_from $sram_index $candidate
     set before [sram_skew $iterm $launch]
+    utl::info FLW 766 [format "%s candidate %s %+.1f ps" $inst_name [$candidate getName] $before]
     if { $before > -$sram_early } {
+      set error [expr { abs($before + $sram_early) }]
+      if { $error < $choice_error } {
+        set choice $candidate
+        set choice_stages 0
+        set choice_error $error
+      }
+      if { $choice_error <= $::env(CLOCK_SRAM_NEAR) } {
+        break
+      }
       continue
     }
     lassign [balance [list [signal_pin $buffer input]] [list clk_sram_$sram_index] -1 -$sram_early \
