@@ -579,6 +579,7 @@ if { [llength $touched_nets] == 0 && [llength $resized] == 0 } {
     }
   }
   say "[llength $ruled_nets] nets with a non-default rule keep their wires; the rules are set aside while the router runs"
+  file delete $::env(REPORTS_DIR)/6_0_eco_drc.rpt
   set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
   if { [env_var_exists_and_non_empty OR_SEED] } {
     lappend route_args -or_seed $::env(OR_SEED)
@@ -596,9 +597,15 @@ if { [llength $touched_nets] == 0 && [llength $resized] == 0 } {
     if { !$full_reroute && ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name] } {
       error "detailed_route stopped: $message"
     }
+    # The changed clock nets lose the wires of the stopped route too. Kept,
+    # they held 9 cut spacing violations on clk_east_registers and an SRAM
+    # feed through 50 iterations of the full reroute of routing 7.
     set rerouted 0
     foreach net [$block getNets] {
-      if { [$net getSigType] ne "SIGNAL" || [string match clk* [$net getName]] } {
+      if { [$net getSigType] ne "SIGNAL" } {
+        continue
+      }
+      if { [string match clk* [$net getName]] && [lsearch -exact $touched_nets $net] < 0 } {
         continue
       }
       if { [$net getWire] ne "NULL" } {
@@ -607,7 +614,7 @@ if { [llength $touched_nets] == 0 && [llength $resized] == 0 } {
       }
     }
     set cause [expr { $full_reroute ? "ECO_FULL_REROUTE=1" : "DRT-1231: $pin_name has no access point" }]
-    say "$cause; $rerouted signal nets outside the clock tree lose their wires and are routed again"
+    say "$cause; $rerouted signal nets outside the clock tree, and the changed ones inside it, lose their wires and are routed again"
     detailed_route {*}$route_args
   }
   set rounds 0
@@ -618,6 +625,19 @@ if { [llength $touched_nets] == 0 && [llength $resized] == 0 } {
   }
   if { [check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log] } {
     error "antenna violations remain after the ECO"
+  }
+
+  # The router ends after its last iteration with violations left, so they
+  # are counted in its report
+  set drc_file $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+  if { ![file exists $drc_file] } {
+    error "the ECO's router wrote no report $drc_file"
+  }
+  set drc [open $drc_file r]
+  set violations [regexp -all -line {^violation type:} [read $drc]]
+  close $drc
+  if { $violations > 0 } {
+    error "the ECO's route left $violations violations ($drc_file)"
   }
   foreach entry $ruled_nets {
     lassign $entry net rule
