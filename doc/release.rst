@@ -1,5 +1,42 @@
-Mahanadi-DVT release 1.1.1
-==========================
+Mahanadi-DVT releases
+=====================
+
+Release 1.1.2
+=============
+
+Release 1.1.2 is in progress and is not signed off. It is release 1.1.1 with two
+faults of the AXI reset mended in the top's RTL (commit 141afde) and the top laid out
+again from its synthesis (run record "dvt_top routing 7"). The tile's RTL and database
+are those of 1.1.1, and the clean clones of run record "make signoff 6" rebuilt the
+tile to the same file. The new top is routed with a clean ECO, but ``make handoff``
+stops on its Liberty view, and neither level's sign-off has run on it (see the run
+record).
+
+Changes in 1.1.2
+----------------
+
+- An event that the scheduler starts in the cycle in which an AXI reset returns the
+  map to its defaults now runs on the map before the reset, whole. The configuration
+  sender sends nothing in a cycle that follows one in which the map was in step, so
+  that no register overtakes the event's first word on its way to the tiles. The
+  first register of every change is sent one cycle later than in 1.1.1.
+- ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
+  ``s_axi_rvalid`` are 0 from the first cycle of the AXI reset. Each is its flop
+  ANDed with the inverted AXI reset (integration notes, "Port timing").
+- The top's tree step may feed an SRAM from a net that is already later than the 70 ps
+  goal, without delay stages (commit f9fde34). Such nets were skipped, which left
+  bank 4 of the first tree 27 ps off its goal.
+- After ``DRT-1231`` the top's ECO stage routes its changed clock nets again with the
+  signal nets, and it stops when its route leaves a violation (commit 6ae17ab).
+- The testbench is the locked one of this release: its AXI monitor judges the ready
+  signals and response valids from the first cycle of the AXI reset, and
+  ``test=reset_axi`` adds seven events started around an AXI reset.
+- The interface and the specification give the latency count, ``STATUS[1]`` in a core
+  reset, when each counter includes what it counts, when a write is in the map and
+  when a draining buffer takes a new event.
+
+Release 1.1.1
+=============
 
 Release 1.1.1 is the displaced-vertex tagger of release 1.1 with the top's clock tree
 balanced with its SRAM feeds: eight ``dvt_tile`` intersection tiles in one row under

@@ -1234,17 +1234,23 @@ the freeze on, an RTL change needs a reason from a report, a
 review finding or a failing test, which its commit message names, and is followed by
 the bench, the mutants and coverage and a new sign-off of every level it touches.
 
-One change has been made since the freeze. The four-state simulation of the RTL failed
+Two changes have been made since the freeze. The first is this one. The four-state
+simulation of the RTL failed
 to elaborate in Icarus, which reads neither a function that returns an unpacked array
 (the seed table of ``dvt_sine_square``) nor an unpacked array slice on a port (the
 partial-product rows of ``dvt_pair_products``, ``dvt_distance`` and
 ``dvt_reciprocal``). The seed table is now a packed constant, and each row array is
 copied element by element. The logic is unchanged, which sign-off's equivalence check
-shows between the new RTL and both levels' netlists. The signed-off databases are
-built from the RTL of commit fe15cf6, the last commit that changed it. Both levels
-were taken through routing and sign-off again on it at the outline of `Tile
-outline`_, and both gave SIGNOFF PASS (run records "dvt_tile routing 2" and "dvt_top
-routing 2").
+shows between the new RTL and both levels' netlists. Both levels
+were taken through routing and sign-off again on the RTL of commit fe15cf6 at the
+outline of `Tile outline`_, and both gave SIGNOFF PASS (run records "dvt_tile routing
+2" and "dvt_top routing 2").
+
+The second, at commit 141afde, mends two faults of the AXI reset in the top that the
+runs ``test=reset_axi`` and ``test=reset_both`` showed (its commit message gives the
+failing runs). The tile's RTL and database are unchanged. The top on this RTL is routed
+(run record "dvt_top routing 7") but not yet signed off, so the signed-off databases
+are still those of release 1.1.1, built from the RTL of commit fe15cf6.
 
 Coverage runs in CI with the mutants (``make mutants``). The twelve bench runs together
 reach all but three points of the RTL's lines and branches, which is above the 90%

@@ -308,3 +308,23 @@ area of the level's own logic.
      - as route 4 / route 6
      - as route 4 / route 6
      - make_signoff_5.rst
+   * - route 7
+     - dvt_top
+     - the RTL of 141afde from synthesis; tree step with late nets (f9fde34); ECO with its full reroute forced, 0 violations; hand-off view stops, not signed off
+     - +40.0 (flow)
+     - 0
+     - not timed by sign-off
+     - 0
+     - 0 (router)
+     - not measured
+     - dvt_top_route_7.rst
+   * - make signoff 6
+     - both
+     - clean clones of 185bb99 and f9fde34, both stopped before sign-off; tile and the top's routed base rebuilt to the same files
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - not reached
+     - make_signoff_6.rst

@@ -9,26 +9,24 @@ under a top (`dvt_top`) with two event buffers and eight histogram banks.
 
 ![dvt_top, routed](runs/dvt_top.png)
 
-Release 1.1.1 (doc/release.rst) is release 1.1 with the top's clock tree balanced
-with its SRAM feeds. Each SRAM feed now starts at a head buffer beside the driver of
-the net that it taps, so that the tree's balanced nets no longer carry the feeds'
-wires, and the top's ECO stage reads every SRAM on the routed top and corrects one that
-comes out too little ahead at FF. The eight tile clock pins now lie within 3.9 ps of
-each other, where 1.1 had adjacent tiles 17.1 ps apart, and check-clock tests the
-13 ps between adjacent tiles that the tile port budgets assume. The RTL, the targets,
-the testbench and the tile's database are those of 1.1.
+The RTL of main (commit 141afde) mends two faults of the AXI reset in the top: an
+event that the scheduler started at the edge at which an AXI reset cleared the
+register map no longer runs on a mix of the old map and the defaults, and the
+AXI4-Lite slave holds its ready and response valid outputs at 0 from the first cycle
+of its reset. The tile's RTL and database are unchanged. **The top on this RTL is not
+signed off.** It is routed, with a clean ECO, as run record "dvt_top routing 7", with
+two flow fixes that the new layout needed (commits f9fde34 and 6ae17ab), but `make
+handoff` stops on its Liberty view and neither level's sign-off was run on it. `make
+signoff` on main therefore does not pass yet. doc/release.rst, "Release 1.1.2", lists
+the changes and what is open.
 
-The databases of release 1.1.1 are the tile of run record "dvt_tile routing 4"
-(unchanged) and the top of run record "dvt_top routing 6", built by the flow at commit
-0467874. Both give **SIGNOFF PASS** from the installed `signoff` command (version
-1.6d), with the release bars (`signoff run --release`) at the release commit f7a93e4,
-and `make check-own` passes there; the top's figures in runs/signoff.csv come from
-`--record` on routing 6 (committed in f7a93e4), the tile's from `--record` at
-f350195. `make signoff` ran from a clean clone of f7a93e4 from its start to its end,
-rebuilt both levels to the same databases and passed (run record "make signoff 5").
-Run record "release 1.1.1" lists every run. The figures in the table below come from
-those runs, unless a row names another. The commits after f7a93e4 change only records
-and documents.
+The last signed-off databases are those of release 1.1.1, on the RTL before 141afde:
+the tile of run record "dvt_tile routing 4" and the top of run record "dvt_top routing
+6", built by the flow at commit 0467874. Both gave **SIGNOFF PASS** from the installed
+`signoff` command (version 1.6d), with the release bars at the release commit f7a93e4,
+and `make signoff` ran from a clean clone of f7a93e4 to its end (run record "make
+signoff 5"). The figures in the table below are those of release 1.1.1, from the runs
+that each row names, except the bench rows, which the present RTL gives too.
 
 ## Targets and measured results
 
@@ -64,14 +62,21 @@ and documents.
 
 ## Status
 
-The RTL is frozen (the specification's section "RTL freeze"); its one change since the
-freeze, at commit fe15cf6, rewrote two constructs that Icarus could not read. Closed:
+The RTL is frozen (the specification's section "RTL freeze"). It has changed twice
+since the freeze: commit fe15cf6 rewrote two constructs that Icarus could not read, and
+commit 141afde mends the two faults of the AXI reset that the testbench's
+`test=reset_axi` and `test=reset_both` showed. Closed:
 
 - Specification, interface, integration notes, release notes and the review table in
   doc/, with every finding of the plan's review, the six cases of the second review and
   the reset and mutant rows, each with its test or run and its status.
 - The bit-exact reference model (model/) and the RTL of both levels at full size. JETS is
   16, the value whose first synthesis came nearest the top's planned size.
+- The AXI reset of the present RTL: with the locked testbench, `signoff run --only
+  lock,design,bench` passes on the top (16 of 16 bench items, the seven cases of an
+  AXI reset around an event's start among them), where the RTL of 1.1.1 fails
+  `test=reset_axi` and `test=reset_both`; mutants and coverage pass with the
+  survivors of 1.1.1; `signoff --early` passes on the new synthesized top.
 - The testbench: twelve runs pass on the RTL and, in gate simulation, on the synthesized
   and the final netlists. A tile testbench drives one tile at its own ports, for the
   configuration bus and reset cases that the top never produces. Each surviving mutant
@@ -111,6 +116,21 @@ freeze, at commit fe15cf6, rewrote two constructs that Icarus could not read. Cl
 - CI (`make ci`, about 22 minutes) passes from a clean clone.
 
 Open and weaknesses:
+
+- The top on the RTL of 141afde (run record "dvt_top routing 7") is not signed off.
+  `make handoff` stops where the view script checks the top's Liberty model:
+  `s_axi_aresetn` now reaches the AXI ready and response valid outputs through the
+  reset synchronizer's scan bypass and the new AND gates, and the model's setup
+  margin for the pin (185.0 ps) no longer equals the measured one (1,138.4 ps). Its
+  sign-off, check-own, runs/signoff.csv and handoff/ wait on that; they still hold
+  routing 6.
+- Routing 7's ECO stage was run with its full reroute forced. The stage of 6ae17ab,
+  which after `DRT-1231` routes the changed clock nets again with the signal nets, has
+  not been run through that path, and `make signoff` has not run from a clean clone on
+  6ae17ab or later (run record "make signoff 6").
+- On routing 7 the routed SRAMs came out 10 to 15 ps less ahead at FF than the tree
+  step's estimate, and the ECO stage moved three heads up the tree; their windows have
+  not been read on the final top.
 
 - The SRAM clock windows are met with little room at two SRAMs: bank 7 is 94.5 ps
   ahead at SS against the window's 95 ps end, and bank 1 30.5 ps ahead at FF against
