@@ -210,8 +210,14 @@ TOP_ECO_REPEATER_SLEW := 85
 TOP_ECO_SRAM_AHEAD_FAST := 35
 # and at most this many ps ahead at SS after the head moves (95 less 5)
 TOP_ECO_SRAM_AHEAD_SLOW := 90
-# 1: the ECO reroutes every signal net outside the clock tree, as after DRT-1231
-TOP_ECO_FULL_REROUTE ?= 0
+# 1: the ECO reroutes every signal net outside the clock tree and the changed
+# clock nets at once. 0: it routes the changed nets alone first, and falls
+# back to the full reroute after DRT-1231. The first way is the default: on
+# routing 5 run C, routing 6 and routing 7 the route of the changed nets
+# alone stopped with DRT-1231 every time, after about 15 minutes, and the
+# full reroute then did the work (run records "dvt_top routing 6" and
+# "dvt_top routing 7").
+TOP_ECO_FULL_REROUTE ?= 1
 top-final: top-base-final
 	rm -rf $(TOP_ECO_RESULTS)
 	mkdir -p $(TOP_ECO_RESULTS)

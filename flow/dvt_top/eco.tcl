@@ -584,7 +584,8 @@ if { [llength $touched_nets] == 0 && [llength $resized] == 0 } {
   if { [env_var_exists_and_non_empty OR_SEED] } {
     lappend route_args -or_seed $::env(OR_SEED)
   }
-  # ECO_FULL_REROUTE=1 goes straight to the full reroute, to try it on a build
+  # ECO_FULL_REROUTE=1 (the flow's default, TOP_ECO_FULL_REROUTE in
+  # flow/top.mk) goes straight to the full reroute
   set full_reroute [expr { [env_var_exists_and_non_empty ECO_FULL_REROUTE] && $::env(ECO_FULL_REROUTE) }]
   if { $full_reroute } {
     set failed 1

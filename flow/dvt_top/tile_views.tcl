@@ -75,6 +75,11 @@ set_input_transition -max $clock_slew $clock_ports
 # Check margins of each input, as write_timing_model takes them: the data
 # delay from the pin to a check, less the capturing clock's insertion, plus
 # the library's margin, the worst over the checks of each clock edge.
+# An end at an output port is a combinational arc of the model, not a check
+# of the input. It is one even where a path exception from the input takes
+# the place of the output delay, so that the end is no output delay end:
+# with scan_mode free, s_axi_aresetn reaches the top's gated AXI outputs
+# through its synchronizer's scan bypass under its set_max_delay.
 # Returns {pin clock timing_type transition} -> ps.
 proc check_margins { } {
   set margins [dict create]
@@ -85,7 +90,8 @@ proc check_margins { } {
         set ends [find_timing_paths -${transition}_from $port -path_delay $delay \
           -group_path_count 1000000 -endpoint_path_count 1]
         foreach end $ends {
-          if { [$end is_unconstrained] || [$end is_output_delay] } {
+          if { [$end is_unconstrained] || [$end is_output_delay]
+               || [[$end pin] is_top_level_port] } {
             continue
           }
           set path [$end path]
