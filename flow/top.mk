@@ -208,7 +208,7 @@ TOP_ECO_REPEATER_SLEW := 85
 # the window's 30 ps end with 5 ps for the flow's extraction against
 # sign-off's
 TOP_ECO_SRAM_AHEAD_FAST := 35
-# and at most this many ps ahead at SS after the head moves (95 less 5)
+# and at most this many ps ahead at SS after its feed is sized (95 less 5)
 TOP_ECO_SRAM_AHEAD_SLOW := 90
 # 1: the ECO reroutes every signal net outside the clock tree and the changed
 # clock nets at once. 0: it routes the changed nets alone first, and falls

@@ -128,21 +128,182 @@ With the full reroute forced, the route went 4,773, 479, 217, 11, 4, 4 and 0
 violations, and the stage wrote the database and its GDS. The flow's final report
 reads +40.0 ps of setup (flow SDC, its own extraction).
 
-What was not run
-----------------
+The hand-off views
+------------------
 
-``make handoff`` stops on this top. The top's own Liberty view is written with the
-functional SDC less its case analysis, so that ``scan_mode`` is free, and the view
+``make handoff`` first stopped on this top. The top's own Liberty view is written with
+the functional SDC less its case analysis, so that ``scan_mode`` is free, and the view
 script checks each setup margin that it measures against the one that
 ``write_timing_model`` wrote::
 
    Error: tile_views.tcl, 278 s_axi_aresetn: setup_rising rise measured 1138.372761718816 ps without derates, model has 185.03030
 
-With ``scan_mode`` free, ``s_axi_aresetn`` now reaches the five AXI outputs through
-the reset synchronizer's bypass and the new AND gates, and the model gives the pin a
-margin towards the synchronizer's first flop only. The cause inside
-``write_timing_model`` was not traced. Without the hand-off views, neither level's
-sign-off was run on this top, ``runs/signoff.csv`` and ``handoff/`` still hold
-routing 6, and check-own was not run. The tile's sign-off ran on its unchanged
-database with the new testbench and RTL, and had passed every item it had reached
-when the session ended; its verdict was not read.
+A session that prints every end that the script's measurement takes from
+``s_axi_aresetn`` (SS, no derates, on this ECO's database) gave the cause. With
+``scan_mode`` free, the pin reaches ``s_axi_awready``, ``s_axi_wready``,
+``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` through the synchronizer's
+scan bypass and the new AND gates. The pin's ``set_max_delay`` takes the place of those
+outputs' output delay, so the ends are path delay ends, not output delay ends, and the
+script counted them as checks of the input (890 ps of margin plus 248.4 ps of data at
+``s_axi_awready``). ``write_timing_model`` writes them as combinational arcs, as the
+model shows (``s_axi_aresetn`` to ``s_axi_awready``, ``timing_type : combinational``).
+The largest margin left at a register is 185.03 ps at ``u_axi_regs.ip_max[12]_reg/D``,
+the model's value. Commit ef0b479 makes the script skip every end at a port. ``make
+handoff`` then wrote both levels' views (12 minutes).
+
+Sign-off of this top
+--------------------
+
+The tile's sign-off on its unchanged database, with the new testbench and RTL:
+SIGNOFF PASS, 29 passed, with the figures of release 1.1.1 (setup +56.9 ps at SS,
+hold +3.6 ps at FF, 6.40 mW).
+
+The top's sign-off (``signoff run signoff/dvt_top.toml --record -j 8``, 61 minutes)
+passed every check of the layout and the design and failed the faults item::
+
+   ERROR faults       8 of 11 items passed, 1486 s
+           error tile_clock_late: the command fails without the fault: make: *** [flow/checks.mk:72: check-clock] Error 1
+           error clock_leaf_weakened: the command fails without the fault: ...
+           error sram_clock_late: the command fails without the fault: ...
+   SIGNOFF FAIL dvt_top (not signed off): 30 passed; failed: faults; not applicable: frozen, antenna, record
+
+Its figures: setup +40.0 ps at SS, hold +7.2 ps, 2,415.7 um2 of cells, 135.0 mW,
+static IR drop 1.43% (VDD) and 1.34% (VSS). A first run, started while the tile's
+sign-off was still running, also failed the levels item ("no run of its own has judged
+this GDS"), since the tile's run had emptied its folder; it was stopped and run again.
+
+The three faults fail because check-clock fails on the database without any fault.
+``make check-own`` on this top (sign-off's extraction)::
+
+   FAIL  clk u_tile_3 to u_tile_4 15.3 ps apart at the tile clock pins (174.7 and 190.0 ps), at most 13
+   FAIL  sram u_bank_2.u_bank_sram.u_macro skew -104.8 ps at wclk and -104.1 ps at rclk against 80 registers, window -95 to -50
+   FAIL  sram u_bank_4.u_bank_sram.u_macro skew -110.5 ps at wclk and -110.6 ps at rclk against 80 registers, window -95 to -50
+   FAIL  sram u_bank_5.u_bank_sram.u_macro skew -95.0 ps at wclk and -95.0 ps at rclk against 80 registers, window -95 to -50
+   FAIL  sram u_bank_2.u_bank_sram.u_macro skew -68.2 ps at wclk and -67.7 ps at rclk against 80 registers, window -65 to -30
+   FAIL  sram u_bank_4.u_bank_sram.u_macro skew -70.2 ps at wclk and -70.3 ps at rclk against 80 registers, window -65 to -30
+
+Every other own check passed: four-state, scan shift, utilization, SLVT share, flat
+timing, view timing, the hand-off SDC and the hold buffers.
+
+Where the ECO moved the tree
+----------------------------
+
+The ECO had read banks 2, 4 and 5 too little ahead at FF and predicted 46.3, 41.6 and
+33.1 ps at FF and 88.5, 83.3 and 78.8 ps at SS after its changes. A session on the
+base route and one on the ECO's route, each with the flow's extraction of that
+database and without derates, read (SS, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - base route
+     - after the ECO
+   * - ``clk_htree_1_0`` output (west)
+     - 98.7
+     - 99.4
+   * - ``clk_htree_1_1`` output (east)
+     - 99.5
+     - 110.6
+   * - ``clk_east_tap`` output
+     - 139.5
+     - 157.8
+   * - ``clk_east_registers_root`` output
+     - 172.3
+     - 190.0
+   * - tile clock pins 0 to 3
+     - 170.9 to 171.8
+     - 174.6 to 180.2
+   * - tile clock pins 4 to 7
+     - 170.8 to 171.4
+     - 190.0 to 191.3
+   * - banks' launching registers (mean)
+     - 341.0 to 346.5
+     - 370.9 to 376.6
+   * - bank 2, 4 and 5 SRAMs ahead
+     - 51.3, 47.5, 64.8
+     - 104.8, 110.5, 95.0
+
+The base route had the eight tile pins within 1.0 ps of each other. The ECO's three
+head moves and its head sizing changed five nets of the balanced tree
+(``clk_htree_1_0_out``, ``clk_htree_1_1_out``, ``clk_east_tap_out``,
+``clk_west_tap_out``, ``clk_east_registers``), which lost their wires and were routed
+again, and the stage's prediction, made on the base's parasitics, could not see what
+the new routes would add. The east H-tree branch alone came out 11.1 ps later at its
+driver with only a head's input changed on its net; the three nets with a non-default
+rule (the H-tree's two nets and ``clk_east_registers``) were routed again with the
+rule set aside, at the kit's spacing.
+
+On the base route, at the same reading, the SRAMs were 47.5 to 79.4 ps ahead at SS
+(bank 4 below the window's 50 ps) and 24.6 to 41.2 ps at FF. A session that sized the
+buffers after each head of banks 2, 4 and 5 one at a time through the ladder (BUFx3 to
+BUFx24) gained at most 1.3 ps at FF and nothing at SS for bank 4, 1.4 ps at FF for
+bank 2, and 3.2 ps at FF and 9.8 ps at SS for bank 5 (its delay stage as a BUFx6f), so
+a change inside the feeds alone cannot bring bank 4 into its window. Most of each long
+feed's delay is in the wire from the head beside the tapped net's driver to the last
+buffer beside the SRAM: 26.2 ps at FF and 28.8 ps at SS for bank 4, over about
+140 um.
+
+The ECO stage again
+-------------------
+
+Each run below is ``make top-final`` on the same base route, in a build folder of its
+own (copied from this one), with the flow of ef0b479 and the ECO stage as stated. The
+SRAM and tile figures are read as above (flow extraction, no derates, SS; FF where
+given), which at SS read the same as check-clock on routing 7's ECO and at FF about
+6 ps lower.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO run
+     - change
+     - route
+     - tile clock pins, SS
+     - SRAMs ahead, SS
+     - SRAMs ahead, FF (flow)
+   * - first (above)
+     - heads moved and sized, rules set aside
+     - 4,773 to 0
+     - 174.6 to 191.3 ps
+     - 66.6 to 110.5 ps
+     - 37.5 to 64.3 ps
+   * - 2
+     - changed nets keep their non-default rule
+     - 4,865 to 0
+     - 173.3 to 177.4 ps
+     - 60.1 to 106.8 ps
+     - 32.1 to 62.1 ps
+   * - 3
+     - 2, and no head on an H-tree net or resized; a moved head gets one delay
+       stage beside the feed's last buffer, and is not read again
+     - 4,998 to 0
+     - 172.0 to 175.3 ps
+     - 49.8 to 86.1 ps
+     - 30.9 to 54.4 ps
+   * - 4
+     - 3, with the delay stage placed on the last buffer
+     - 4,712 to 0
+     - 172.0 to 175.3 ps
+     - 58.7 to 86.2 ps
+     - 36.8 to 51.2 ps
+
+Run 2 keeps the tree's rule on a changed net, which loses its wires anyway: clk_htree_1_1 then came out 0.7 ps later than on the base route (11.1 ps
+in the first), and the tile pins within 4.1 ps of each other. Banks 2 and 4 were still
+104.1 and 106.8 ps ahead at SS after their moves, where the stage had read 88.5 and
+83.3 ps. The stage read the moves on the base's SPEF, and a net whose pins change
+loses its parasitics there, so the moved feeds were read without their wires. An
+attempt between runs 2 and 3, which tried a delay stage after each move and read it
+again, showed the same: after undoing the move and the stage, it read bank 2 at
+91.6 ps ahead at SS, where it had read 51.3 ps before them, and kept neither. It was
+stopped before its route.
+
+Run 3 gave banks 2 and 4 the feed of banks 3 and 6 (one net up, to clk_east_tap_out,
+with one BUFx2 delay stage beside the last buffer), without reading it again. Bank 2
+came out 85.1 ps ahead at SS and 54.4 ps at FF; bank 4 49.8 ps and 30.9 ps, because
+its delay stage was placed in the nearest row spanning a point 1 um west of its last
+buffer, which lay 38 um away past bank 5. Run 4 places the stage on the last buffer
+for the legalizer to set beside it: banks 2 and 4 then came out 81.4 and 84.1 ps
+ahead at SS and 51.2 ps at FF, every SRAM inside both windows at this reading, and
+adjacent tile pins at most 2.2 ps apart (tiles 5 and 6). The route took 30 minutes;
+the flow's final setup slack reads +36.9 ps, hold +1.8 ps (flow SDC, its extraction).

@@ -362,12 +362,27 @@ foreach net [$block getNets] {
 # FF down to +1.9 ps. The session's earliest arrivals are the fast corner's
 # and its latest the slow corner's. They are read without the SDC's derates,
 # as check-clock reads the windows: with them, bank 1 read 23.6 ps at FF
-# where check-clock read 29.4 ps. Nothing after this step is timed. An SRAM
-# less than ECO_SRAM_AHEAD_FAST ps ahead at FF has the head of its feed
-# moved up the tree, one net at a time, to the input of the buffer that
-# drove it, while that keeps the SRAM within ECO_SRAM_AHEAD_SLOW ps ahead
-# at SS. Then the buffers of the feed are sized up, one step at a time,
-# keeping each step that brings it further ahead.
+# where check-clock read 29.4 ps. Nothing after this step is timed.
+#
+# An SRAM less than ECO_SRAM_AHEAD_FAST ps ahead at FF has the head of its
+# feed moved one net up the tree, to the input of the buffer that drove the
+# net it tapped, and one delay stage put in beside the feed's last buffer:
+# the feed of banks 3 and 6, which on routing 7's base route were 66.3 and
+# 70.7 ps ahead at SS and 36.6 and 38.9 ps at FF, where banks 2 and 4, fed
+# from the net below without a delay stage, were 51.3 and 47.5 ps and 28.4
+# and 24.6 ps. The move is not read again: a net whose pins change loses its
+# parasitics from the SPEF, and the session then reads its wire as free. On
+# routing 7 the stage read those two moves alone at 88.5 and 83.3 ps ahead
+# at SS, and they came out 104.1 and 106.8 ps ahead once routed.
+#
+# A head never taps an H-tree net and is never resized: either changes a net
+# that feeds half of the die. On routing 7 a head sized on clk_htree_1_1_out,
+# with the two moves, took the east half of the tree 11 to 30 ps later at SS
+# once routed again. An SRAM whose head cannot move has the buffers of its
+# feed after the head sized up, one step at a time, keeping each step that
+# brings it further ahead at FF and keeps it within ECO_SRAM_AHEAD_SLOW ps
+# at SS; sizing changes no pins of a net, so the reading keeps its
+# parasitics.
 set sram_ladder {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 proc ladder_next { name } {
   global sram_ladder
@@ -400,7 +415,7 @@ proc size_feed { feed clock_pin launch lead } {
       }
       replace_cell [$buffer getName] $bigger
       set now [sram_lead $clock_pin $launch min]
-      if { $now > $lead + 0.1 } {
+      if { $now > $lead + 0.1 && [sram_lead $clock_pin $launch max] <= $::env(ECO_SRAM_AHEAD_SLOW) } {
         set lead $now
         set improved 1
         if { [lsearch -exact $resized $buffer] < 0 } {
@@ -412,6 +427,36 @@ proc size_feed { feed clock_pin launch lead } {
     }
   }
   return $lead
+}
+
+# One delay stage in front of a feed's last buffer, placed on it in its row
+# for the legalizer to set beside it. Placed by the nearest row that spans a
+# point 1 um to its west, bank 4's stage landed in a row 38 um away, past
+# bank 5, since the rows in the channel at its last buffer start east of
+# that point, and bank 4 came out 49.8 ps ahead at SS against bank 2's 85.1.
+proc add_feed_delay { last } {
+  set input [signal_pin $last input]
+  set upstream [$input getNet]
+  set name "[$last getName]_delay_eco"
+  set box [$last getBBox]
+  set x [microns [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+  set y [microns [$box yMin]]
+  set net [make_clock_net ${name}_out]
+  $input disconnect
+  $input connect $net
+  set stage [make_clock_buffer $name $::env(CLOCK_DELAY_BUFFER) $x $y $upstream $net]
+  $stage setPlacementStatus PLACED
+  return $stage
+}
+
+proc remove_feed_delay { stage last } {
+  set input [signal_pin $last input]
+  set upstream [[signal_pin $stage input] getNet]
+  set net [$input getNet]
+  $input disconnect
+  odb::dbInst_destroy $stage
+  odb::dbNet_destroy $net
+  $input connect $upstream
 }
 
 unset_timing_derate
@@ -460,28 +505,26 @@ foreach inst [$block getInsts] {
     error "the clock feed of [$inst getName] has no head"
   }
 
-  # Up the tree while that stays within the SS bound, then sizes
+  # One net up the tree with a delay stage, or else sizes. A move is not
+  # read again: a net whose pins change loses its parasitics from the SPEF,
+  # so the session would read its wire as free.
   set lead $before
   set moves {}
-  while { $lead < $::env(ECO_SRAM_AHEAD_FAST) } {
-    set tapped [[signal_pin $head input] getNet]
-    set driver [$tapped getFirstOutput]
-    if { $driver eq "NULL" || [is_clock_gate [$driver getInst]] } {
-      break
-    }
+  set tapped [[signal_pin $head input] getNet]
+  set driver [$tapped getFirstOutput]
+  set parent ""
+  if { $driver ne "NULL" && ![is_clock_gate [$driver getInst]] } {
     set cell [lindex [get_lib_cells */[[[$driver getInst] getMaster] getName]] 0]
-    if { $cell eq "" || ![get_property $cell is_buffer] } {
-      break
+    if { $cell ne "" && [get_property $cell is_buffer] } {
+      set parent [[signal_pin [$driver getInst] input] getNet]
+      if { [string match clk_htree_* [$parent getName]] } {
+        set parent ""
+      }
     }
-    set parent [[signal_pin [$driver getInst] input] getNet]
+  }
+  if { $parent ne "" } {
     [signal_pin $head input] disconnect
     [signal_pin $head input] connect $parent
-    set now [sram_lead $clock_pin $launch min]
-    if { $now <= $lead || [sram_lead $clock_pin $launch max] > $::env(ECO_SRAM_AHEAD_SLOW) } {
-      [signal_pin $head input] disconnect
-      [signal_pin $head input] connect $tapped
-      break
-    }
     set parent_driver [$parent getFirstOutput]
     if { $parent_driver ne "NULL" } {
       lassign [iterm_centre $parent_driver] x y
@@ -489,18 +532,20 @@ foreach inst [$block getInsts] {
       $head setLocation [dbu [expr { $x - [microns [[$head getMaster] getWidth]] / 2.0 }]] [dbu [nearest_row_y $x $y]]
       $head setPlacementStatus PLACED
     }
-    lappend moves "[$tapped getName] to [$parent getName]"
+    set stage [add_feed_delay [lindex $feed 0]]
+    set feed [linsert $feed 1 $stage]
+    lappend moves "[$tapped getName] to [$parent getName], with [$stage getName] [[$stage getMaster] getName]"
     lappend touched_nets $tapped $parent
-    if { [lsearch -exact $resized $head] < 0 } {
-      lappend resized $head
-    }
-    set lead $now
+    lappend resized $head $stage
+    say [format "%s: %.1f ps ahead of %d registers at FF (%.1f ps at SS); head moved from %s (goal %.1f), not read again" \
+      [$inst getName] $before [llength $launch] $before_slow [join $moves {, }] $::env(ECO_SRAM_AHEAD_FAST)]
+    continue
   }
-  set lead [size_feed $feed $clock_pin $launch $lead]
+  set lead [size_feed [lrange $feed 0 end-1] $clock_pin $launch $lead]
   say [format "%s: %.1f ps ahead of %d registers at FF (%.1f ps at SS); %.1f ps (%.1f ps at SS) after %s%s (goal %.1f)" \
     [$inst getName] $before [llength $launch] $before_slow $lead [sram_lead $clock_pin $launch max] \
     [join [lmap buffer $feed { format "%s %s" [$buffer getName] [[$buffer getMaster] getName] }] {, }] \
-    [expr { [llength $moves] ? ", head moved from [join $moves {, then }]" : "" }] $::env(ECO_SRAM_AHEAD_FAST)]
+    "" $::env(ECO_SRAM_AHEAD_FAST)]
   if { $lead < $::env(ECO_SRAM_AHEAD_FAST) } {
     utl::warn FLW 772 "[$inst getName] stays [format %.1f $lead] ps ahead at FF"
   }
@@ -570,15 +615,27 @@ if { [llength $touched_nets] == 0 && [llength $resized] == 0 } {
   # left clean, and the router ripped up signal nets beside them until it
   # stopped with DRT-1231. Their rules are set aside while the router runs
   # and put back after it; the kit's own spacing still holds for every wire.
+  # A changed net with a rule has no wires left and is routed afresh, so it
+  # keeps its rule. Routed again without it on routing 7, clk_htree_1_1_out
+  # and the east tap nets came out slower: the east half of the tree arrived
+  # 11 to 30 ps later at SS than on the base route, where the stage's own
+  # reading, on the base's parasitics, had it unchanged.
   set ruled_nets {}
   foreach net [$block getNets] {
     set rule [$net getNonDefaultRule]
-    if { $rule ne "NULL" } {
+    if { $rule ne "NULL" && [lsearch -exact $touched_nets $net] < 0 } {
       lappend ruled_nets [list $net $rule]
       $net setNonDefaultRule NULL
     }
   }
   say "[llength $ruled_nets] nets with a non-default rule keep their wires; the rules are set aside while the router runs"
+  set kept_rules {}
+  foreach net $touched_nets {
+    if { [$net getNonDefaultRule] ne "NULL" } {
+      lappend kept_rules [$net getName]
+    }
+  }
+  say "[llength $kept_rules] changed nets keep their non-default rule: [join $kept_rules {, }]"
   file delete $::env(REPORTS_DIR)/6_0_eco_drc.rpt
   set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
   if { [env_var_exists_and_non_empty OR_SEED] } {

@@ -199,9 +199,10 @@ The flow redoes an ORFS stage when its inputs or its variables change, but not w
 only a hook script that the stage sources (flow/dvt_top/*.tcl, flow/dvt_tile/*.tcl)
 changes: after such a change, `make top-clean` or `make tile-clean` (or removing that
 stage's results and those after it) makes the next build run it again. `make
-top-final` always runs the top's ECO stage again. `make top-final TOP_ECO_FULL_REROUTE=1` makes the
-ECO stage reroute every signal net outside the clock tree, as it does by itself after
-the router stops with `DRT-1231`.
+top-final` always runs the top's ECO stage again. The ECO stage routes every signal net
+outside the clock tree again with the changed clock nets (`TOP_ECO_FULL_REROUTE=1`, the
+default); with `TOP_ECO_FULL_REROUTE=0` it routes the changed nets alone first, and
+falls back to the full reroute when the router stops with `DRT-1231`.
 
 ## Layout of the repository
 
