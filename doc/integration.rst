@@ -8,12 +8,14 @@ SRAM macros, and it runs at 1.122 GHz. Its ports, registers and behaviour are
 specified in the Mahanadi-DVT interface, and its design in the Mahanadi-DVT
 specification. These notes cover what the chip must provide and what it gets.
 
-Both levels pass sign-off at the specification's outline: the tile of run record
-"dvt_tile routing 4" and the top of run record "dvt_top routing 6" (release 1.1.1,
-which replaces the top of release 1.1 and keeps its tile). Figures marked as measured
-come from those runs and from the project's own checks on the same databases, and
-each names its run. The hand-off views committed in ``handoff/`` are those of these
-databases.
+The present databases are the tile of run record "dvt_tile routing 4" and the top of
+run record "dvt_top routing 7" (ECO run 4), on the RTL of commit 141afde. Both pass
+sign-off's items, and the own checks pass except the hand-off SDC check in shift mode
+(`Hand-off views`_ below), so the top on this RTL is not yet signed
+off; the last top signed off whole is that of "dvt_top routing 6" (release 1.1.1).
+Figures marked as measured come from the present databases and from the project's own
+checks on them, and each names its run. The hand-off views committed in ``handoff/``
+are those of the present databases.
 
 
 Hand-off views
@@ -70,11 +72,19 @@ found on one side only fails the check, as does a missing or unreadable file. Si
 the check reads sign-off's reports, ``make signoff`` runs it in ``make check-own``
 after both levels' sign-off runs.
 
-On the present databases (run records "dvt_tile routing 4" and "dvt_top routing 6",
-with the hand-off views of commit f7a93e4) every level, mode and corner passes, with a
-largest difference of 0.001 ps in each. The differences come from the clock arrivals,
-which the SDC files give to 0.001 ps, and from the rounding of both reports. The worst
-slacks are sign-off's, in ps:
+On the present databases (run records "dvt_tile routing 4" and "dvt_top routing 7",
+ECO run 4) every level, mode and corner passes, with a largest difference of 0.001 ps
+in each, except the top in shift mode. There five port-to-port paths, from
+``s_axi_aresetn`` to ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
+``s_axi_bvalid`` and ``s_axi_rvalid``, read more slack through the hand-off SDC than in
+sign-off, by 370.2 ps at slow, 269.9 ps at typical and 210.8 ps at fast: the late
+``clk_axi`` arrival of each corner. These paths exist only with ``scan_mode`` at 1,
+through the reset synchronizer's scan bypass and the AND gates in front of the five
+outputs, and the pin's ``set_max_delay -ignore_clock_latency`` bounds them. The
+hand-off SDC is optimistic on them, and is not yet mended. Elsewhere the differences
+come from the clock arrivals, which the SDC files give to 0.001 ps, and from the
+rounding of both reports. The worst slacks are sign-off's, in ps; the check prints
+no worst slack for the top's failing shift rows:
 
 ==========  =====  =======  ==========  ===========  ==========
 Level       Mode   Corner   Port paths  Worst setup  Worst hold
@@ -85,12 +95,12 @@ dvt_tile    func   fast     580         264.900      11.197
 dvt_tile    shift  slow     580         2177.217     20.906
 dvt_tile    shift  typical  580         2267.856     16.448
 dvt_tile    shift  fast     580         2318.900     11.197
-dvt_top     func   slow     546         212.314      25.874
-dvt_top     func   typical  547         289.422      19.147
-dvt_top     func   fast     551         331.265      13.577
-dvt_top     shift  slow     1030        2362.216     25.874
-dvt_top     shift  typical  1031        2541.627     19.147
-dvt_top     shift  fast     1035        2643.093     13.577
+dvt_top     func   slow     553         141.925      29.668
+dvt_top     func   typical  559         287.626      23.646
+dvt_top     func   fast     560         328.314      18.132
+dvt_top     shift  slow     1042        5 differ     -
+dvt_top     shift  typical  1048        5 differ     -
+dvt_top     shift  fast     1049        5 differ     -
 ==========  =====  =======  ==========  ===========  ==========
 
 The top's count changes with the corner because some endpoints' worst path starts at
@@ -153,11 +163,11 @@ other. The Mahanadi-DVT specification derives these budgets in its section "Tile
 port budgets". Inside the routed tile the clock reaches its flops 160.2 to 212.1 ps
 after the clock pin at SS in the tile's slow view. Sign-off, with the SDC's driving
 cell, measures a mean arrival of 202.2 ps and a skew of 26.1 ps at SS (run record
-"dvt_tile routing 4"). In the signed-off top the eight tile pins are reached at
-171.2, 171.0, 170.8, 170.7, 167.6, 167.3, 167.6 and 167.6 ps at SS and at 103.0,
-102.8, 102.7, 102.6, 101.1, 100.8, 100.7 and 100.7 ps at FF, west to east, with
-sign-off's parasitics (``make check-clock``, run record "dvt_top routing 6").
-Adjacent tiles lie at most 3.0 ps apart at SS (tiles 3 and 4) and 1.5 ps apart at FF,
+"dvt_tile routing 4"). In the present top the eight tile pins are reached at
+173.9, 173.7, 172.0, 172.1, 172.8, 173.2, 175.3 and 175.1 ps at SS and at 104.9,
+104.8, 103.6, 103.7, 104.2, 104.5, 105.9 and 105.7 ps at FF, west to east, with
+sign-off's parasitics (``make check-clock``, run record "dvt_top routing 7", ECO
+run 4). Adjacent tiles lie at most 2.2 ps apart at SS (tiles 5 and 6) and 1.3 ps apart at FF,
 so the 13 ps is met with a wide margin. ``make check-clock`` fails when any two
 adjacent tile pins are more than 13 ps apart at either corner. The top of release 1.1
 did not meet it (tiles 1 and 2 were 17.1 ps apart at SS and tiles 5 and 6 16.6 ps),
@@ -309,10 +319,10 @@ two are timed as synchronous clocks, and transfers between them are single-cycle
 paths, so the chip must deliver them from one source with matched latency. The
 insertion limits let the chip balance the tagger with the track-jet finder and the
 decision logic, and skew over each clock's flops is at most 100 ps. Measured on the
-signed-off top with sign-off's parasitics (``make check-clock``, run record "dvt_top
-routing 6"), ``clk`` reaches its 15,122 flops, the tiles' included, in 335.1 to
-394.9 ps at SS (skew 59.8 ps) and 195.5 to 241.6 ps at FF (skew 46.1 ps), and
-``clk_axi`` its 119 flops in 347.6 to 373.5 ps at SS (skew 25.9 ps). The
+present top with sign-off's parasitics (``make check-clock``, run record "dvt_top
+routing 7", ECO run 4), ``clk`` reaches its 15,123 flops, the tiles' included, in
+336.3 to 399.1 ps at SS (skew 62.7 ps) and 201.9 to 241.1 ps at FF (skew 39.2 ps),
+and ``clk_axi`` its 119 flops in 346.9 to 366.2 ps at SS (skew 19.3 ps). The
 Mahanadi-DVT specification describes how the top's tree is balanced to the tiles and
 what the ECO stage may change, in its section "Balancing the top's tree". Both clock
 pins are on the south edge. In shift mode both pins run at 200 MHz with rising edges
@@ -358,20 +368,20 @@ that mean, using its early arrival for minimum delays and its late arrival for
 maximum delays. The hand-off SDC files give the figures of the databases that they
 are written from and add them to the budgets, so an input delay there is the budget
 plus the arrival and an output delay the budget minus it. The figures are the same in
-both modes. On the signed-off databases (run records "dvt_tile routing 4" and
-"dvt_top routing 6", from the hand-off SDC files) they are:
+both modes. On the present databases (run records "dvt_tile routing 4" and
+"dvt_top routing 7", from the hand-off SDC files) they are:
 
 =======  ============  ===========  =========  ==========  =========
 Corner   Level         Clock        Mean (ps)  Early (ps)  Late (ps)
 =======  ============  ===========  =========  ==========  =========
-slow     ``dvt_top``   ``clk``      349.8      325.5       374.0
-slow     ``dvt_top``   ``clk_axi``  350.3      324.4       372.3
+slow     ``dvt_top``   ``clk``      347.4      323.1       371.7
+slow     ``dvt_top``   ``clk_axi``  347.1      322.5       370.2
 slow     ``dvt_tile``  ``clk``      202.2      183.0       221.4
-typical  ``dvt_top``   ``clk``      263.8      245.8       281.7
-typical  ``dvt_top``   ``clk_axi``  255.4      237.5       271.6
+typical  ``dvt_top``   ``clk``      264.6      246.5       282.7
+typical  ``dvt_top``   ``clk_axi``  253.0      236.0       269.9
 typical  ``dvt_tile``  ``clk``      149.7      136.4       163.0
-fast     ``dvt_top``   ``clk``      213.9      199.7       228.0
-fast     ``dvt_top``   ``clk_axi``  199.8      186.8       212.9
+fast     ``dvt_top``   ``clk``      216.4      202.1       230.7
+fast     ``dvt_top``   ``clk_axi``  197.8      185.1       210.8
 fast     ``dvt_tile``  ``clk``      121.3      110.6       131.9
 =======  ============  ===========  =========  ==========  =========
 
@@ -381,15 +391,15 @@ whenever the block's clock tree or parasitics change.
 
 * An input with budget B and minimum Bmin must settle at the pin by B plus the late
   arrival, and must not change before Bmin plus the early arrival. A ``trk_`` word,
-  for example, must be at the pin by 400 + 374.0 = 774.0 ps at the slow corner and
-  must hold until 0 + 199.7 = 199.7 ps at the fast corner.
+  for example, must be at the pin by 400 + 371.7 = 771.7 ps at the slow corner and
+  must hold until 0 + 202.1 = 202.1 ps at the fast corner.
 * For an output with budget B and minimum Bmin, the chip's path from the pin to its
   capturing register, setup time included, may take at most B minus the late
   arrival, plus the arrival of the chip's own clock at that register. With the hold
   time taken off, the same path must take at least Bmin minus the early arrival,
   plus that clock arrival. For ``tag_`` at the slow corner this leaves
-  360 - 374.0 = -14.0 ps, so a capturing register clocked 349.8 ps after the edge,
-  as the block's own are on average, has 335.8 ps for the wire and its setup.
+  360 - 371.7 = -11.7 ps, so a capturing register clocked 347.4 ps after the edge,
+  as the block's own are on average, has 335.7 ps for the wire and its setup.
 * A tile's bus and scan ports count from the tile's own figures, so the top's
   clock tree must keep the mean arrivals of adjacent tiles within 13 ps of each
   other (see `The tile as a hardened block`_).

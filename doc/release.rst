@@ -6,11 +6,12 @@ Release 1.1.2
 
 Release 1.1.2 is in progress and is not signed off. It is release 1.1.1 with two
 faults of the AXI reset mended in the top's RTL (commit 141afde) and the top laid out
-again from its synthesis (run record "dvt_top routing 7"). The tile's RTL and database
-are those of 1.1.1, and the clean clones of run record "make signoff 6" rebuilt the
-tile to the same file. The new top is routed with a clean ECO, but ``make handoff``
-stops on its Liberty view, and neither level's sign-off has run on it (see the run
-record).
+again from its synthesis (run record "dvt_top routing 7", ECO run 4). The tile's RTL
+and database are those of 1.1.1, and the clean clones of run records "make signoff 6"
+and "make signoff 7" rebuilt the tile to the same file. On the new top the top's
+sign-off and every own check pass except check-handoff-sdc, which fails in shift mode
+on five port-to-port paths from ``s_axi_aresetn`` (see "Open in 1.1.2"); both levels
+give SIGNOFF PASS. ``make signoff`` has not run from a clean clone on this flow.
 
 Changes in 1.1.2
 ----------------
@@ -27,13 +28,41 @@ Changes in 1.1.2
   goal, without delay stages (commit f9fde34). Such nets were skipped, which left
   bank 4 of the first tree 27 ps off its goal.
 - After ``DRT-1231`` the top's ECO stage routes its changed clock nets again with the
-  signal nets, and it stops when its route leaves a violation (commit 6ae17ab).
+  signal nets, and it stops when its route leaves a violation (commit 6ae17ab). The
+  full reroute is now its default (commit ef0b479).
+- The view script counts an input's ends at output ports as combinational arcs, not
+  as checks (commit ef0b479); ``make handoff`` stopped on the top's Liberty view
+  without it.
+- The ECO stage keeps the non-default rule of a changed clock net, never resizes a
+  feed's head or moves one onto an H-tree net, and gives an SRAM that is too little
+  ahead at FF the feed of its in-window neighbours: its head one net up and one delay
+  stage on its last buffer (commit 0a96206).
 - The testbench is the locked one of this release: its AXI monitor judges the ready
   signals and response valids from the first cycle of the AXI reset, and
   ``test=reset_axi`` adds seven events started around an AXI reset.
 - The interface and the specification give the latency count, ``STATUS[1]`` in a core
   reset, when each counter includes what it counts, when a write is in the map and
   when a draining buffer takes a new event.
+
+Figures of 1.1.2 so far
+-----------------------
+
+Routing 7 with ECO run 4, sign-off's extraction (check-clock for the clock rows):
+SIGNOFF PASS at both levels; setup +36.8 ps at SS; hold +8.7 ps at FF; 982 hold
+buffers; 2,415.8 um2 of the top's own cells; SRAMs 57.8 to 86.8 ps ahead at SS and 40.6 to 57.5 ps
+at FF; tile clock pins 172.0 to 175.3 ps at SS, adjacent tiles at most 2.2 ps apart;
+clk skew 62.7 ps at SS and 39.2 ps at FF; static IR drop 1.41% (VDD) and 1.34% (VSS);
+135.0 mW on the workload (run record "dvt_top routing 7").
+
+Open in 1.1.2
+-------------
+
+- check-handoff-sdc fails on the top in shift mode. With ``scan_mode`` at 1,
+  ``s_axi_aresetn`` reaches the five gated AXI outputs through the reset
+  synchronizer's scan bypass, a port-to-port path under the pin's ``set_max_delay
+  -ignore_clock_latency``; the hand-off SDC reads 370.2 ps (SS), 269.9 ps (TT) and
+  210.8 ps (FF) more slack on it than sign-off, which is optimistic.
+- ``make signoff`` has not run from a clean clone on the flow of this release.
 
 Release 1.1.1
 =============

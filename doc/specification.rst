@@ -497,11 +497,13 @@ each feed beside its SRAM, and the feeds' wires then loaded the H-tree's first l
 and the east region's root net after the tree step had balanced them, which spread
 the tile clock pins over 23 ps (run record "dvt_top routing 5", "The clock skew").
 
-The tree step reads placement estimates, and the routed top can move an SRAM by
-15 ps against them. The top's ECO stage therefore reads each SRAM on the routed
+The tree step reads placement estimates, and the routed top can move an SRAM by up
+to 23 ps against them. The top's ECO stage therefore reads each SRAM on the routed
 database at both corners. One that is less than 35 ps ahead at FF there has its
-feed's head moved up the tree while it stays within 90 ps at SS, and its feed's
-buffers sized up (run record "dvt_top routing 6"). The routed top must have every
+feed's head moved one net up the tree, unless that net is one of the H-tree's, with
+one delay stage on the feed's last buffer; otherwise the buffers of its feed after
+the head are sized up while it stays within 90 ps at SS. No head is resized (run
+record "dvt_top routing 7", "The ECO stage again"). The routed top must have every
 SRAM clock pin within these windows ahead of the mean clock arrival of its launching
 registers:
 
@@ -522,10 +524,11 @@ than 100 ps of hold, and their setup gains the skew. At SS the write pins' hold
 grows with the skew, so the 20 ps asked for under `SRAM timing margin`_ is kept with
 room. check-clock measures each window on the routed top at both corners.
 
-On the routed top of release 1.1.1 (run record "dvt_top routing 6", sign-off's
-extraction) the SRAMs are 60.8 to 94.5 ps ahead at SS and 30.5 to 56.6 ps at FF. Their
-pins keep +153.6 ps of setup and +76.6 ps of hold at SS, and +3.9 ps of hold at FF,
-at bank 1, the SRAM nearest the FF window's lower end.
+On the routed top of routing 7 (ECO run 4, sign-off's extraction) the SRAMs are
+57.8 to 86.8 ps ahead at SS and 40.6 to 57.5 ps at FF. Their pins keep +114.1 ps of
+setup and +63.0 ps of hold at SS, and +13.3 ps of hold at FF (bank 0's read enable).
+On the top of release 1.1.1 (run record "dvt_top routing 6") they were 60.8 to
+94.5 ps and 30.5 to 56.6 ps ahead.
 
 Stage budget
 ------------
@@ -583,10 +586,11 @@ make signoff rebuilt), so 13 ps is twice the spread of the whole row.
 The top of release 1.1 (run record "dvt_top routing 5", run F) did not meet it: its
 SRAM clock feeds loaded the H-tree after it was balanced, and put tiles 1 and 2
 17.1 ps and tiles 5 and 6 16.6 ps apart at SS. Release 1.1.1 starts each feed at a
-head buffer beside the driver of the net that it taps (`SRAM clock skew`_), and its
-routed top (run record "dvt_top routing 6") has the eight tile clock pins at 167.3 to
-171.2 ps at SS and 100.7 to 103.0 ps at FF, with adjacent tiles at most 3.0 ps apart
-(tiles 3 and 4). check-clock tests the 13 ps at both corners.
+head buffer beside the driver of the net that it taps (`SRAM clock skew`_). The
+routed top of routing 7 (ECO run 4) has the eight tile clock pins at 172.0 to
+175.3 ps at SS and 103.6 to 105.9 ps at FF, with adjacent tiles at most 2.2 ps apart
+(tiles 5 and 6); its first ECO, which resized a head on the H-tree, had put tiles 3
+and 4 15.3 ps apart. check-clock tests the 13 ps at both corners.
 
 The flow repairs hold to 5 ps above zero at every endpoint and to 15 ps at the
 ports. Its SDC counts the inputs from 10 ps and the outputs from -35 ps, because

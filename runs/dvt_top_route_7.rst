@@ -307,3 +307,55 @@ for the legalizer to set beside it: banks 2 and 4 then came out 81.4 and 84.1 ps
 ahead at SS and 51.2 ps at FF, every SRAM inside both windows at this reading, and
 adjacent tile pins at most 2.2 ps apart (tiles 5 and 6). The route took 30 minutes;
 the flow's final setup slack reads +36.9 ps, hold +1.8 ps (flow SDC, its extraction).
+
+Sign-off of ECO run 4
+---------------------
+
+With run 4's database in place of the first ECO's (the work tree's build folder
+pointed at run 4's), ``make handoff`` (8 minutes), ``make top-bumps`` and then
+``signoff run signoff/dvt_top.toml --record -j 8`` (54 minutes) gave::
+
+   PASS  faults       11 of 11 items passed, 1276 s
+   figures: ... cell_area_um2=2415.8 wire_length_um=1.3527e+05 power_mw=134.98 period_ns=0.891 setup_slack_ns=0.036848 hold_slack_ns=0.008707 ...
+   SIGNOFF PASS dvt_top: 31 passed; not applicable: frozen, antenna, record
+
+The worst setup path at SS is ``u_peak_finder.sum_count[0][29]_reg/D`` from bank 3's
+read data (+36.8 ps); the worst hold at FF is ``u_tile_0/stream_in_valid`` (+8.7 ps).
+Static IR drop is 1.41% (VDD) and 1.34% (VSS). The tile's sign-off of this session
+(SIGNOFF PASS, 29 passed) judged the same tile files by their hashes.
+
+``make check-own`` on the same build, started once sign-off had written its
+parasitics and timing reports: four-state, scan shift (17 chains of 119 to 952
+stages), check-clock (below), utilization (58.4%), SLVT share (tile 23.6%, top 5.5%),
+flat timing, view timing and hold buffers (top 982 of 16,251 cells) pass;
+check-handoff-sdc fails::
+
+   handoff_sdc dvt_top shift slow: FAIL  5 of 1042 port slacks differ by more than 0.001 ps, most by 370.167 ps (setup at s_axi_wready from s_axi_aresetn)
+   handoff_sdc dvt_top shift typical: FAIL  5 of 1048 port slacks differ by more than 0.001 ps, most by 269.880 ps (setup at s_axi_arready from s_axi_aresetn)
+   handoff_sdc dvt_top shift fast: FAIL  5 of 1049 port slacks differ by more than 0.001 ps, most by 210.764 ps (setup at s_axi_rvalid from s_axi_aresetn)
+
+At SS in shift mode, sign-off reads ``s_axi_awready`` from ``s_axi_aresetn`` at
++1,371.1 ps and the hand-off SDC at +1,741.3 ps. These five paths run from the reset
+pin through the synchronizer's scan bypass and the AND gates of 141afde to the five
+outputs, and only with ``scan_mode`` at 1. The pin's ``set_max_delay 4000
+-ignore_clock_latency`` bounds them, and its input delay and the outputs' output
+delays are counted from the clock arrival at a reference register in sign-off and as
+numbers in the hand-off SDC; the difference is the late ``clk_axi`` arrival at each
+corner. How the timer counts each side under ``-ignore_clock_latency`` was not traced,
+and the writer is not mended: the hand-off SDC is optimistic by that much on those
+paths. Every other port slack of both levels, modes and corners agrees within
+0.001 ps.
+
+check-clock (sign-off's extraction)::
+
+   note  clk at the tile pins: u_tile_0 173.9, u_tile_1 173.7, u_tile_2 172.0, u_tile_3 172.1, u_tile_4 172.8, u_tile_5 173.2, u_tile_6 175.3, u_tile_7 175.1 ps
+   pass  clk insertion        336.3 to 399.1 ps over 15123 flops (2787 flops of dvt_top and 8 tiles), at most 595
+   pass  clk skew             62.7 ps, at most 100
+   note  SRAM clocks at slow: 0 of 10 macros outside the window -95 to -50 ps, skew -86.8 to -57.8 ps
+   note  SRAM clocks at fast: 0 of 10 macros outside the window -65 to -30 ps, skew -57.5 to -40.6 ps
+
+Flat timing: channels at least +445.6 ps of setup at SS and +37.4 ps of hold at FF
+(tiles 3 to 4), top to tile 0 +407.8 and +16.1 ps, tile 7 to top +473.6 and +25.6 ps.
+
+Not run: ``make signoff`` from a clean clone on this flow, and the release bars
+(``signoff run --release``).

@@ -310,13 +310,13 @@ area of the level's own logic.
      - make_signoff_5.rst
    * - route 7
      - dvt_top
-     - the RTL of 141afde from synthesis; tree step with late nets (f9fde34); ECO with its full reroute forced, 0 violations; hand-off view stops, not signed off
-     - +40.0 (flow)
+     - the RTL of 141afde from synthesis; tree step with late nets (f9fde34); first ECO SIGNOFF FAIL (faults: check-clock, banks 2 and 4 out of their windows); ECO run 4 (0a96206): SIGNOFF PASS, check-handoff-sdc fails in shift mode
+     - +36.8 (ECO run 4)
      - 0
-     - not timed by sign-off
+     - +8.7 (FF)
      - 0
-     - 0 (router)
-     - not measured
+     - 0 (sign-off, sampled)
+     - 2,415.8 (sign-off)
      - dvt_top_route_7.rst
    * - make signoff 6
      - both
@@ -328,3 +328,13 @@ area of the level's own logic.
      - not reached
      - not reached
      - make_signoff_6.rst
+   * - make signoff 7
+     - both
+     - clean clone of ef0b479, stopped at the top's detailed route; tile and the top's global route rebuilt to the same files
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - make_signoff_7.rst

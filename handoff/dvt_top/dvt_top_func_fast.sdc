@@ -50,8 +50,8 @@ set_load 10 [all_outputs]
 # later for an input and earlier for an output.
 #
 #   clock          mean     early      late   register
-#   clk         213.852   199.722   227.978   u_bank_4.written_data[27]_reg/CLK
-#   clk_axi     199.754   186.839   212.859   u_axi_regs.ip_min[11]_reg/CLK
+#   clk         216.414   202.086   230.744   u_bank_1.written_data[50]_reg/CLK
+#   clk_axi     197.798   185.096   210.763   u_axi_regs.ip_min[4]_reg/CLK
 set_operating_conditions -analysis_type on_chip_variation
 set_propagated_clock [all_clocks]
 
@@ -62,30 +62,30 @@ set_propagated_clock [all_clocks]
 # three-cycle assertion latency, and there is no hold relation to keep. The
 # zero input delay only gives each path a launching clock; the bound
 # replaces its setup check.
-set_input_delay -clock clk -max 227.978 [get_ports rst_n]
-set_input_delay -clock clk -min 199.722 [get_ports rst_n]
+set_input_delay -clock clk -max 230.744 [get_ports rst_n]
+set_input_delay -clock clk -min 202.086 [get_ports rst_n]
 set_max_delay 891 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_input_delay -clock clk_axi -max 212.859 [get_ports s_axi_aresetn]
-set_input_delay -clock clk_axi -min 186.839 [get_ports s_axi_aresetn]
+set_input_delay -clock clk_axi -max 210.763 [get_ports s_axi_aresetn]
+set_input_delay -clock clk_axi -min 185.096 [get_ports s_axi_aresetn]
 set_max_delay 1782 -ignore_clock_latency -from [get_ports s_axi_aresetn]
 set_false_path -hold -from [get_ports s_axi_aresetn]
 
 # Track input and tag output
 set track_inputs [get_ports {trk_valid trk_data[*]}]
-set_input_delay -clock clk -max 627.978 $track_inputs
-set_input_delay -clock clk -min 199.722 $track_inputs
+set_input_delay -clock clk -max 630.744 $track_inputs
+set_input_delay -clock clk -min 202.086 $track_inputs
 set tag_outputs [get_ports {tag_valid tag_data[*]}]
-set_output_delay -clock clk -max 132.022 $tag_outputs
-set_output_delay -clock clk -min -199.722 $tag_outputs
+set_output_delay -clock clk -max 129.256 $tag_outputs
+set_output_delay -clock clk -min -202.086 $tag_outputs
 
 # AXI4-Lite, on clk_axi. s_axi_aresetn has its bound above.
 set axi_inputs [get_ports -filter "direction == input && name != s_axi_aresetn" s_axi_*]
-set_input_delay -clock clk_axi -max 1102.859 $axi_inputs
-set_input_delay -clock clk_axi -min 186.839 $axi_inputs
+set_input_delay -clock clk_axi -max 1100.763 $axi_inputs
+set_input_delay -clock clk_axi -min 185.096 $axi_inputs
 set axi_outputs [get_ports -filter "direction == output" s_axi_*]
-set_output_delay -clock clk_axi -max 677.141 $axi_outputs
-set_output_delay -clock clk_axi -min -186.839 $axi_outputs
+set_output_delay -clock clk_axi -max 679.237 $axi_outputs
+set_output_delay -clock clk_axi -min -185.096 $axi_outputs
 
 # Scan chains: 0 to 15 on clk through the tile row, 16 on clk_axi. The
 # chains carry no functional data, but their first and last flops are timed
@@ -98,11 +98,11 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 set core_scan_inputs [get_ports $core_scan_inputs]
 set core_scan_outputs [get_ports $core_scan_outputs]
-set_input_delay -clock clk -max 583.978 $core_scan_inputs
-set_input_delay -clock clk -min 199.722 $core_scan_inputs
-set_output_delay -clock clk -max 128.022 $core_scan_outputs
-set_output_delay -clock clk -min -199.722 $core_scan_outputs
-set_input_delay -clock clk_axi -max 924.859 [get_ports {scan_in[16]}]
-set_input_delay -clock clk_axi -min 186.839 [get_ports {scan_in[16]}]
-set_output_delay -clock clk_axi -max 499.141 [get_ports {scan_out[16]}]
-set_output_delay -clock clk_axi -min -186.839 [get_ports {scan_out[16]}]
+set_input_delay -clock clk -max 586.744 $core_scan_inputs
+set_input_delay -clock clk -min 202.086 $core_scan_inputs
+set_output_delay -clock clk -max 125.256 $core_scan_outputs
+set_output_delay -clock clk -min -202.086 $core_scan_outputs
+set_input_delay -clock clk_axi -max 922.763 [get_ports {scan_in[16]}]
+set_input_delay -clock clk_axi -min 185.096 [get_ports {scan_in[16]}]
+set_output_delay -clock clk_axi -max 501.237 [get_ports {scan_out[16]}]
+set_output_delay -clock clk_axi -min -185.096 [get_ports {scan_out[16]}]

@@ -50,8 +50,8 @@ set_load 10 [all_outputs]
 # later for an input and earlier for an output.
 #
 #   clock          mean     early      late   register
-#   clk         349.759   325.472   374.043   u_peak_finder.return_address[0][1]_reg/CLK
-#   clk_axi     350.328   324.403   372.315   u_axi_regs.ip_min[12]_reg/CLK
+#   clk         347.403   323.066   371.748   u_bank_7.write_data[7]_reg/CLK
+#   clk_axi     347.127   322.504   370.167   u_axi_regs.ip_min[3]_reg/CLK
 set_operating_conditions -analysis_type on_chip_variation
 set_propagated_clock [all_clocks]
 
@@ -62,30 +62,30 @@ set_propagated_clock [all_clocks]
 # three-cycle assertion latency, and there is no hold relation to keep. The
 # zero input delay only gives each path a launching clock; the bound
 # replaces its setup check.
-set_input_delay -clock clk -max 374.043 [get_ports rst_n]
-set_input_delay -clock clk -min 325.472 [get_ports rst_n]
+set_input_delay -clock clk -max 371.748 [get_ports rst_n]
+set_input_delay -clock clk -min 323.066 [get_ports rst_n]
 set_max_delay 891 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_input_delay -clock clk_axi -max 372.315 [get_ports s_axi_aresetn]
-set_input_delay -clock clk_axi -min 324.403 [get_ports s_axi_aresetn]
+set_input_delay -clock clk_axi -max 370.167 [get_ports s_axi_aresetn]
+set_input_delay -clock clk_axi -min 322.504 [get_ports s_axi_aresetn]
 set_max_delay 1782 -ignore_clock_latency -from [get_ports s_axi_aresetn]
 set_false_path -hold -from [get_ports s_axi_aresetn]
 
 # Track input and tag output
 set track_inputs [get_ports {trk_valid trk_data[*]}]
-set_input_delay -clock clk -max 774.043 $track_inputs
-set_input_delay -clock clk -min 325.472 $track_inputs
+set_input_delay -clock clk -max 771.748 $track_inputs
+set_input_delay -clock clk -min 323.066 $track_inputs
 set tag_outputs [get_ports {tag_valid tag_data[*]}]
-set_output_delay -clock clk -max -14.043 $tag_outputs
-set_output_delay -clock clk -min -325.472 $tag_outputs
+set_output_delay -clock clk -max -11.748 $tag_outputs
+set_output_delay -clock clk -min -323.066 $tag_outputs
 
 # AXI4-Lite, on clk_axi. s_axi_aresetn has its bound above.
 set axi_inputs [get_ports -filter "direction == input && name != s_axi_aresetn" s_axi_*]
-set_input_delay -clock clk_axi -max 1262.315 $axi_inputs
-set_input_delay -clock clk_axi -min 324.403 $axi_inputs
+set_input_delay -clock clk_axi -max 1260.167 $axi_inputs
+set_input_delay -clock clk_axi -min 322.504 $axi_inputs
 set axi_outputs [get_ports -filter "direction == output" s_axi_*]
-set_output_delay -clock clk_axi -max 517.685 $axi_outputs
-set_output_delay -clock clk_axi -min -324.403 $axi_outputs
+set_output_delay -clock clk_axi -max 519.833 $axi_outputs
+set_output_delay -clock clk_axi -min -322.504 $axi_outputs
 
 # Scan chains: 0 to 15 on clk through the tile row, 16 on clk_axi. The
 # chains carry no functional data, but their first and last flops are timed
@@ -98,11 +98,11 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 set core_scan_inputs [get_ports $core_scan_inputs]
 set core_scan_outputs [get_ports $core_scan_outputs]
-set_input_delay -clock clk -max 730.043 $core_scan_inputs
-set_input_delay -clock clk -min 325.472 $core_scan_inputs
-set_output_delay -clock clk -max -18.043 $core_scan_outputs
-set_output_delay -clock clk -min -325.472 $core_scan_outputs
-set_input_delay -clock clk_axi -max 1084.315 [get_ports {scan_in[16]}]
-set_input_delay -clock clk_axi -min 324.403 [get_ports {scan_in[16]}]
-set_output_delay -clock clk_axi -max 339.685 [get_ports {scan_out[16]}]
-set_output_delay -clock clk_axi -min -324.403 [get_ports {scan_out[16]}]
+set_input_delay -clock clk -max 727.748 $core_scan_inputs
+set_input_delay -clock clk -min 323.066 $core_scan_inputs
+set_output_delay -clock clk -max -15.748 $core_scan_outputs
+set_output_delay -clock clk -min -323.066 $core_scan_outputs
+set_input_delay -clock clk_axi -max 1082.167 [get_ports {scan_in[16]}]
+set_input_delay -clock clk_axi -min 322.504 [get_ports {scan_in[16]}]
+set_output_delay -clock clk_axi -max 341.833 [get_ports {scan_out[16]}]
+set_output_delay -clock clk_axi -min -322.504 [get_ports {scan_out[16]}]

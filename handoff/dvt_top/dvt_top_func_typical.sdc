@@ -50,8 +50,8 @@ set_load 10 [all_outputs]
 # later for an input and earlier for an output.
 #
 #   clock          mean     early      late   register
-#   clk         263.783   245.830   281.733   u_bank_3.write_data[50]_reg/CLK
-#   clk_axi     255.365   237.494   271.574   u_axi_regs.ip_min[12]_reg/CLK
+#   clk         264.590   246.471   282.710   u_bank_2.write_address[4]_reg/CLK
+#   clk_axi     252.977   235.960   269.880   u_axi_regs.ip_min[3]_reg/CLK
 set_operating_conditions -analysis_type on_chip_variation
 set_propagated_clock [all_clocks]
 
@@ -62,30 +62,30 @@ set_propagated_clock [all_clocks]
 # three-cycle assertion latency, and there is no hold relation to keep. The
 # zero input delay only gives each path a launching clock; the bound
 # replaces its setup check.
-set_input_delay -clock clk -max 281.733 [get_ports rst_n]
-set_input_delay -clock clk -min 245.830 [get_ports rst_n]
+set_input_delay -clock clk -max 282.710 [get_ports rst_n]
+set_input_delay -clock clk -min 246.471 [get_ports rst_n]
 set_max_delay 891 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_input_delay -clock clk_axi -max 271.574 [get_ports s_axi_aresetn]
-set_input_delay -clock clk_axi -min 237.494 [get_ports s_axi_aresetn]
+set_input_delay -clock clk_axi -max 269.880 [get_ports s_axi_aresetn]
+set_input_delay -clock clk_axi -min 235.960 [get_ports s_axi_aresetn]
 set_max_delay 1782 -ignore_clock_latency -from [get_ports s_axi_aresetn]
 set_false_path -hold -from [get_ports s_axi_aresetn]
 
 # Track input and tag output
 set track_inputs [get_ports {trk_valid trk_data[*]}]
-set_input_delay -clock clk -max 681.733 $track_inputs
-set_input_delay -clock clk -min 245.830 $track_inputs
+set_input_delay -clock clk -max 682.710 $track_inputs
+set_input_delay -clock clk -min 246.471 $track_inputs
 set tag_outputs [get_ports {tag_valid tag_data[*]}]
-set_output_delay -clock clk -max 78.267 $tag_outputs
-set_output_delay -clock clk -min -245.830 $tag_outputs
+set_output_delay -clock clk -max 77.290 $tag_outputs
+set_output_delay -clock clk -min -246.471 $tag_outputs
 
 # AXI4-Lite, on clk_axi. s_axi_aresetn has its bound above.
 set axi_inputs [get_ports -filter "direction == input && name != s_axi_aresetn" s_axi_*]
-set_input_delay -clock clk_axi -max 1161.574 $axi_inputs
-set_input_delay -clock clk_axi -min 237.494 $axi_inputs
+set_input_delay -clock clk_axi -max 1159.880 $axi_inputs
+set_input_delay -clock clk_axi -min 235.960 $axi_inputs
 set axi_outputs [get_ports -filter "direction == output" s_axi_*]
-set_output_delay -clock clk_axi -max 618.426 $axi_outputs
-set_output_delay -clock clk_axi -min -237.494 $axi_outputs
+set_output_delay -clock clk_axi -max 620.120 $axi_outputs
+set_output_delay -clock clk_axi -min -235.960 $axi_outputs
 
 # Scan chains: 0 to 15 on clk through the tile row, 16 on clk_axi. The
 # chains carry no functional data, but their first and last flops are timed
@@ -98,11 +98,11 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 set core_scan_inputs [get_ports $core_scan_inputs]
 set core_scan_outputs [get_ports $core_scan_outputs]
-set_input_delay -clock clk -max 637.733 $core_scan_inputs
-set_input_delay -clock clk -min 245.830 $core_scan_inputs
-set_output_delay -clock clk -max 74.267 $core_scan_outputs
-set_output_delay -clock clk -min -245.830 $core_scan_outputs
-set_input_delay -clock clk_axi -max 983.574 [get_ports {scan_in[16]}]
-set_input_delay -clock clk_axi -min 237.494 [get_ports {scan_in[16]}]
-set_output_delay -clock clk_axi -max 440.426 [get_ports {scan_out[16]}]
-set_output_delay -clock clk_axi -min -237.494 [get_ports {scan_out[16]}]
+set_input_delay -clock clk -max 638.710 $core_scan_inputs
+set_input_delay -clock clk -min 246.471 $core_scan_inputs
+set_output_delay -clock clk -max 73.290 $core_scan_outputs
+set_output_delay -clock clk -min -246.471 $core_scan_outputs
+set_input_delay -clock clk_axi -max 981.880 [get_ports {scan_in[16]}]
+set_input_delay -clock clk_axi -min 235.960 [get_ports {scan_in[16]}]
+set_output_delay -clock clk_axi -max 442.120 [get_ports {scan_out[16]}]
+set_output_delay -clock clk_axi -min -235.960 [get_ports {scan_out[16]}]

@@ -49,8 +49,8 @@ set_load 10 [all_outputs]
 # later for an input and earlier for an output.
 #
 #   clock          mean     early      late   register
-#   clk         213.852   199.722   227.978   u_bank_4.written_data[27]_reg/CLK
-#   clk_axi     199.754   186.839   212.859   u_axi_regs.ip_min[11]_reg/CLK
+#   clk         216.414   202.086   230.744   u_bank_1.written_data[50]_reg/CLK
+#   clk_axi     197.798   185.096   210.763   u_axi_regs.ip_min[4]_reg/CLK
 set_operating_conditions -analysis_type on_chip_variation
 set_propagated_clock [all_clocks]
 
@@ -59,12 +59,12 @@ set_propagated_clock [all_clocks]
 # the synchronizer. The tester holds both pins steady through a shift, so
 # they keep a bound of most of the shift period and no hold relation. The
 # zero input delay only gives each path a launching clock.
-set_input_delay -clock clk -max 227.978 [get_ports rst_n]
-set_input_delay -clock clk -min 199.722 [get_ports rst_n]
+set_input_delay -clock clk -max 230.744 [get_ports rst_n]
+set_input_delay -clock clk -min 202.086 [get_ports rst_n]
 set_max_delay 4000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_input_delay -clock clk_axi -max 212.859 [get_ports s_axi_aresetn]
-set_input_delay -clock clk_axi -min 186.839 [get_ports s_axi_aresetn]
+set_input_delay -clock clk_axi -max 210.763 [get_ports s_axi_aresetn]
+set_input_delay -clock clk_axi -min 185.096 [get_ports s_axi_aresetn]
 set_max_delay 4000 -ignore_clock_latency -from [get_ports s_axi_aresetn]
 set_false_path -hold -from [get_ports s_axi_aresetn]
 
@@ -78,25 +78,25 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 set core_scan_inputs [get_ports $core_scan_inputs]
 set core_scan_outputs [get_ports $core_scan_outputs]
-set_input_delay -clock clk -max 2227.978 $core_scan_inputs
-set_input_delay -clock clk -min 199.722 $core_scan_inputs
-set_output_delay -clock clk -max 1772.022 $core_scan_outputs
-set_output_delay -clock clk -min -199.722 $core_scan_outputs
-set_input_delay -clock clk_axi -max 2212.859 [get_ports {scan_in[16]}]
-set_input_delay -clock clk_axi -min 186.839 [get_ports {scan_in[16]}]
-set_output_delay -clock clk_axi -max 1787.141 [get_ports {scan_out[16]}]
-set_output_delay -clock clk_axi -min -186.839 [get_ports {scan_out[16]}]
+set_input_delay -clock clk -max 2230.744 $core_scan_inputs
+set_input_delay -clock clk -min 202.086 $core_scan_inputs
+set_output_delay -clock clk -max 1769.256 $core_scan_outputs
+set_output_delay -clock clk -min -202.086 $core_scan_outputs
+set_input_delay -clock clk_axi -max 2210.763 [get_ports {scan_in[16]}]
+set_input_delay -clock clk_axi -min 185.096 [get_ports {scan_in[16]}]
+set_output_delay -clock clk_axi -max 1789.237 [get_ports {scan_out[16]}]
+set_output_delay -clock clk_axi -min -185.096 [get_ports {scan_out[16]}]
 
 # Functional ports keep their neighbours during shift, with the same share
 set track_inputs [get_ports {trk_valid trk_data[*]}]
-set_input_delay -clock clk -max 2227.978 $track_inputs
-set_input_delay -clock clk -min 199.722 $track_inputs
+set_input_delay -clock clk -max 2230.744 $track_inputs
+set_input_delay -clock clk -min 202.086 $track_inputs
 set tag_outputs [get_ports {tag_valid tag_data[*]}]
-set_output_delay -clock clk -max 1772.022 $tag_outputs
-set_output_delay -clock clk -min -199.722 $tag_outputs
+set_output_delay -clock clk -max 1769.256 $tag_outputs
+set_output_delay -clock clk -min -202.086 $tag_outputs
 set axi_inputs [get_ports -filter "direction == input && name != s_axi_aresetn" s_axi_*]
-set_input_delay -clock clk_axi -max 2212.859 $axi_inputs
-set_input_delay -clock clk_axi -min 186.839 $axi_inputs
+set_input_delay -clock clk_axi -max 2210.763 $axi_inputs
+set_input_delay -clock clk_axi -min 185.096 $axi_inputs
 set axi_outputs [get_ports -filter "direction == output" s_axi_*]
-set_output_delay -clock clk_axi -max 1787.141 $axi_outputs
-set_output_delay -clock clk_axi -min -186.839 $axi_outputs
+set_output_delay -clock clk_axi -max 1789.237 $axi_outputs
+set_output_delay -clock clk_axi -min -185.096 $axi_outputs

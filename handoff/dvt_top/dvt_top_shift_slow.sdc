@@ -49,8 +49,8 @@ set_load 10 [all_outputs]
 # later for an input and earlier for an output.
 #
 #   clock          mean     early      late   register
-#   clk         349.759   325.472   374.043   u_peak_finder.return_address[0][1]_reg/CLK
-#   clk_axi     350.328   324.403   372.315   u_axi_regs.ip_min[12]_reg/CLK
+#   clk         347.403   323.066   371.748   u_bank_7.write_data[7]_reg/CLK
+#   clk_axi     347.127   322.504   370.167   u_axi_regs.ip_min[3]_reg/CLK
 set_operating_conditions -analysis_type on_chip_variation
 set_propagated_clock [all_clocks]
 
@@ -59,12 +59,12 @@ set_propagated_clock [all_clocks]
 # the synchronizer. The tester holds both pins steady through a shift, so
 # they keep a bound of most of the shift period and no hold relation. The
 # zero input delay only gives each path a launching clock.
-set_input_delay -clock clk -max 374.043 [get_ports rst_n]
-set_input_delay -clock clk -min 325.472 [get_ports rst_n]
+set_input_delay -clock clk -max 371.748 [get_ports rst_n]
+set_input_delay -clock clk -min 323.066 [get_ports rst_n]
 set_max_delay 4000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_input_delay -clock clk_axi -max 372.315 [get_ports s_axi_aresetn]
-set_input_delay -clock clk_axi -min 324.403 [get_ports s_axi_aresetn]
+set_input_delay -clock clk_axi -max 370.167 [get_ports s_axi_aresetn]
+set_input_delay -clock clk_axi -min 322.504 [get_ports s_axi_aresetn]
 set_max_delay 4000 -ignore_clock_latency -from [get_ports s_axi_aresetn]
 set_false_path -hold -from [get_ports s_axi_aresetn]
 
@@ -78,25 +78,25 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 set core_scan_inputs [get_ports $core_scan_inputs]
 set core_scan_outputs [get_ports $core_scan_outputs]
-set_input_delay -clock clk -max 2374.043 $core_scan_inputs
-set_input_delay -clock clk -min 325.472 $core_scan_inputs
-set_output_delay -clock clk -max 1625.957 $core_scan_outputs
-set_output_delay -clock clk -min -325.472 $core_scan_outputs
-set_input_delay -clock clk_axi -max 2372.315 [get_ports {scan_in[16]}]
-set_input_delay -clock clk_axi -min 324.403 [get_ports {scan_in[16]}]
-set_output_delay -clock clk_axi -max 1627.685 [get_ports {scan_out[16]}]
-set_output_delay -clock clk_axi -min -324.403 [get_ports {scan_out[16]}]
+set_input_delay -clock clk -max 2371.748 $core_scan_inputs
+set_input_delay -clock clk -min 323.066 $core_scan_inputs
+set_output_delay -clock clk -max 1628.252 $core_scan_outputs
+set_output_delay -clock clk -min -323.066 $core_scan_outputs
+set_input_delay -clock clk_axi -max 2370.167 [get_ports {scan_in[16]}]
+set_input_delay -clock clk_axi -min 322.504 [get_ports {scan_in[16]}]
+set_output_delay -clock clk_axi -max 1629.833 [get_ports {scan_out[16]}]
+set_output_delay -clock clk_axi -min -322.504 [get_ports {scan_out[16]}]
 
 # Functional ports keep their neighbours during shift, with the same share
 set track_inputs [get_ports {trk_valid trk_data[*]}]
-set_input_delay -clock clk -max 2374.043 $track_inputs
-set_input_delay -clock clk -min 325.472 $track_inputs
+set_input_delay -clock clk -max 2371.748 $track_inputs
+set_input_delay -clock clk -min 323.066 $track_inputs
 set tag_outputs [get_ports {tag_valid tag_data[*]}]
-set_output_delay -clock clk -max 1625.957 $tag_outputs
-set_output_delay -clock clk -min -325.472 $tag_outputs
+set_output_delay -clock clk -max 1628.252 $tag_outputs
+set_output_delay -clock clk -min -323.066 $tag_outputs
 set axi_inputs [get_ports -filter "direction == input && name != s_axi_aresetn" s_axi_*]
-set_input_delay -clock clk_axi -max 2372.315 $axi_inputs
-set_input_delay -clock clk_axi -min 324.403 $axi_inputs
+set_input_delay -clock clk_axi -max 2370.167 $axi_inputs
+set_input_delay -clock clk_axi -min 322.504 $axi_inputs
 set axi_outputs [get_ports -filter "direction == output" s_axi_*]
-set_output_delay -clock clk_axi -max 1627.685 $axi_outputs
-set_output_delay -clock clk_axi -min -324.403 $axi_outputs
+set_output_delay -clock clk_axi -max 1629.833 $axi_outputs
+set_output_delay -clock clk_axi -min -322.504 $axi_outputs

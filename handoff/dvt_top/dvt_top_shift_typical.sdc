@@ -49,8 +49,8 @@ set_load 10 [all_outputs]
 # later for an input and earlier for an output.
 #
 #   clock          mean     early      late   register
-#   clk         263.783   245.830   281.733   u_bank_3.write_data[50]_reg/CLK
-#   clk_axi     255.365   237.494   271.574   u_axi_regs.ip_min[12]_reg/CLK
+#   clk         264.590   246.471   282.710   u_bank_2.write_address[4]_reg/CLK
+#   clk_axi     252.977   235.960   269.880   u_axi_regs.ip_min[3]_reg/CLK
 set_operating_conditions -analysis_type on_chip_variation
 set_propagated_clock [all_clocks]
 
@@ -59,12 +59,12 @@ set_propagated_clock [all_clocks]
 # the synchronizer. The tester holds both pins steady through a shift, so
 # they keep a bound of most of the shift period and no hold relation. The
 # zero input delay only gives each path a launching clock.
-set_input_delay -clock clk -max 281.733 [get_ports rst_n]
-set_input_delay -clock clk -min 245.830 [get_ports rst_n]
+set_input_delay -clock clk -max 282.710 [get_ports rst_n]
+set_input_delay -clock clk -min 246.471 [get_ports rst_n]
 set_max_delay 4000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_input_delay -clock clk_axi -max 271.574 [get_ports s_axi_aresetn]
-set_input_delay -clock clk_axi -min 237.494 [get_ports s_axi_aresetn]
+set_input_delay -clock clk_axi -max 269.880 [get_ports s_axi_aresetn]
+set_input_delay -clock clk_axi -min 235.960 [get_ports s_axi_aresetn]
 set_max_delay 4000 -ignore_clock_latency -from [get_ports s_axi_aresetn]
 set_false_path -hold -from [get_ports s_axi_aresetn]
 
@@ -78,25 +78,25 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 set core_scan_inputs [get_ports $core_scan_inputs]
 set core_scan_outputs [get_ports $core_scan_outputs]
-set_input_delay -clock clk -max 2281.733 $core_scan_inputs
-set_input_delay -clock clk -min 245.830 $core_scan_inputs
-set_output_delay -clock clk -max 1718.267 $core_scan_outputs
-set_output_delay -clock clk -min -245.830 $core_scan_outputs
-set_input_delay -clock clk_axi -max 2271.574 [get_ports {scan_in[16]}]
-set_input_delay -clock clk_axi -min 237.494 [get_ports {scan_in[16]}]
-set_output_delay -clock clk_axi -max 1728.426 [get_ports {scan_out[16]}]
-set_output_delay -clock clk_axi -min -237.494 [get_ports {scan_out[16]}]
+set_input_delay -clock clk -max 2282.710 $core_scan_inputs
+set_input_delay -clock clk -min 246.471 $core_scan_inputs
+set_output_delay -clock clk -max 1717.290 $core_scan_outputs
+set_output_delay -clock clk -min -246.471 $core_scan_outputs
+set_input_delay -clock clk_axi -max 2269.880 [get_ports {scan_in[16]}]
+set_input_delay -clock clk_axi -min 235.960 [get_ports {scan_in[16]}]
+set_output_delay -clock clk_axi -max 1730.120 [get_ports {scan_out[16]}]
+set_output_delay -clock clk_axi -min -235.960 [get_ports {scan_out[16]}]
 
 # Functional ports keep their neighbours during shift, with the same share
 set track_inputs [get_ports {trk_valid trk_data[*]}]
-set_input_delay -clock clk -max 2281.733 $track_inputs
-set_input_delay -clock clk -min 245.830 $track_inputs
+set_input_delay -clock clk -max 2282.710 $track_inputs
+set_input_delay -clock clk -min 246.471 $track_inputs
 set tag_outputs [get_ports {tag_valid tag_data[*]}]
-set_output_delay -clock clk -max 1718.267 $tag_outputs
-set_output_delay -clock clk -min -245.830 $tag_outputs
+set_output_delay -clock clk -max 1717.290 $tag_outputs
+set_output_delay -clock clk -min -246.471 $tag_outputs
 set axi_inputs [get_ports -filter "direction == input && name != s_axi_aresetn" s_axi_*]
-set_input_delay -clock clk_axi -max 2271.574 $axi_inputs
-set_input_delay -clock clk_axi -min 237.494 $axi_inputs
+set_input_delay -clock clk_axi -max 2269.880 $axi_inputs
+set_input_delay -clock clk_axi -min 235.960 $axi_inputs
 set axi_outputs [get_ports -filter "direction == output" s_axi_*]
-set_output_delay -clock clk_axi -max 1728.426 $axi_outputs
-set_output_delay -clock clk_axi -min -237.494 $axi_outputs
+set_output_delay -clock clk_axi -max 1730.120 $axi_outputs
+set_output_delay -clock clk_axi -min -235.960 $axi_outputs

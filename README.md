@@ -13,52 +13,60 @@ The RTL of main (commit 141afde) mends two faults of the AXI reset in the top: a
 event that the scheduler started at the edge at which an AXI reset cleared the
 register map no longer runs on a mix of the old map and the defaults, and the
 AXI4-Lite slave holds its ready and response valid outputs at 0 from the first cycle
-of its reset. The tile's RTL and database are unchanged. **The top on this RTL is not
-signed off.** It is routed, with a clean ECO, as run record "dvt_top routing 7", with
-two flow fixes that the new layout needed (commits f9fde34 and 6ae17ab), but `make
-handoff` stops on its Liberty view and neither level's sign-off was run on it. `make
-signoff` on main therefore does not pass yet. doc/release.rst, "Release 1.1.2", lists
-the changes and what is open.
+of its reset. The tile's RTL and database are unchanged.
 
-The last signed-off databases are those of release 1.1.1, on the RTL before 141afde:
-the tile of run record "dvt_tile routing 4" and the top of run record "dvt_top routing
-6", built by the flow at commit 0467874. Both gave **SIGNOFF PASS** from the installed
-`signoff` command (version 1.6d), with the release bars at the release commit f7a93e4,
-and `make signoff` ran from a clean clone of f7a93e4 to its end (run record "make
-signoff 5"). The figures in the table below are those of release 1.1.1, from the runs
-that each row names, except the bench rows, which the present RTL gives too.
+The top on this RTL is run record "dvt_top routing 7", with the ECO stage of commit
+0a96206 (ECO run 4 in that record), built in the work tree. On it the top's sign-off
+gives **SIGNOFF PASS** (31 passed), and so does the tile's on its unchanged database
+with the present testbench (29 passed), but `make check-own` passes every check but
+one: **check-handoff-sdc fails in shift mode** on five port-to-port paths from
+`s_axi_aresetn` to the gated AXI outputs, where the hand-off SDC reads 370.2 ps (SS)
+more slack than sign-off. So the top on the present RTL is **not signed off**, and
+`make signoff` on main does not pass. `make signoff` has not run from a clean clone on
+this flow (run record "make signoff 7" stopped at the top's detailed route, with the
+tile and the top's global route rebuilt to the same files). doc/release.rst, "Release
+1.1.2", lists the changes and what is open.
+
+The figures in the table below come from that top (commit 0a96206's flow, ECO run 4),
+with sign-off's extraction and the tile of "dvt_tile routing 4", except where a row
+names release 1.1.1. The last databases signed off whole are those of release 1.1.1,
+on the RTL before 141afde: the tile of run record "dvt_tile routing 4" and the top of
+run record "dvt_top routing 6", built by the flow at commit 0467874, both SIGNOFF PASS
+from the installed `signoff` command (version 1.6d), with the release bars at the
+release commit f7a93e4, and `make signoff` ran from a clean clone of f7a93e4 to its
+end (run record "make signoff 5").
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 0.891 ns (1.122 GHz) | tile +56.9 ps, top +38.1 ps setup at SS, routed, sign-off's extraction | dvt_tile routing 4, dvt_top routing 6 |
-| hold at every corner | >= 0 | tile +3.6 ps at FF, +20.9 ps at SS; top +3.9 ps at FF (`u_bank_1.write_data[10]_reg` to bank 1's SRAM), +25.9 ps at SS | the same |
-| across the hierarchy | every channel and boundary | flat timing of both netlists: channels >= 442.3 ps setup at SS and >= 39.6 ps hold at FF; top to tile 0 457.1 ps setup at SS and 18.3 ps hold at FF; tile 7 to top 463.5 ps setup at SS and 19.7 ps hold at FF; in shift mode too; every register clock pin sees both edges, and the groups without a timed path are the listed constant ones (scan_en and scan_mode into tiles 1 to 7) | check-flat-timing, dvt_top routing 6 |
-| tile views against flat timing | (the hand-off's) | passes at both corners in both modes, per group and per pin (no group reads better through the views than flat by more than -1.5 ps, no pin by more than -1.0 ps) | check-view-timing, dvt_top routing 6 |
+| core clock at SS, 0.63 V, 100 C | 0.891 ns (1.122 GHz) | tile +56.9 ps, top +36.8 ps setup at SS, routed, sign-off's extraction | dvt_tile routing 4, dvt_top routing 7 |
+| hold at every corner | >= 0 | tile +3.6 ps at FF, +20.9 ps at SS; top +8.7 ps at FF (`u_tile_0/stream_in_valid`), +29.7 ps at SS | the same |
+| across the hierarchy | every channel and boundary | flat timing of both netlists: channels >= 445.6 ps setup at SS and >= 37.4 ps hold at FF; top to tile 0 407.8 ps setup at SS and 16.1 ps hold at FF; tile 7 to top 473.6 ps setup at SS and 25.6 ps hold at FF; in shift mode too; every register clock pin sees both edges, and the groups without a timed path are the listed constant ones (scan_en and scan_mode into tiles 1 to 7) | check-flat-timing, dvt_top routing 7 |
+| tile views against flat timing | (the hand-off's) | passes at both corners in both modes, per group and per pin | check-view-timing, dvt_top routing 7 |
 | uncertainty | setup 27 ps, hold 8 ps | in every SDC; sign-off sdc passes at both levels | both sign-offs |
-| port budgets | trk_ 400 ps in, tag_ 360 ps out, s_axi_ 890 ps each way | met: setup at SS trk_ +212.3, tag_ +273.8, s_axi_ +254.2 in and +618.7 out; hold at FF +18.3, +46.5, +22.8 and +50.6 ps | dvt_top routing 6 (sign-off's timing facts) |
-| SRAM check margin | setup x1.5, hold x1.2 (specification, "SRAM timing margin"); hold at the SRAM pins above 20 ps at SS (release 1.1.1) | SRAM pins: setup +153.6 ps at SS, hold +3.9 ps at FF and +76.6 ps at SS | dvt_top routing 6 |
-| SRAM clock skew | 50 to 95 ps ahead of the launching registers at SS, 30 to 65 ps at FF (specification, "SRAM clock skew") | 60.8 to 94.5 ps at SS, 30.5 to 56.6 ps at FF (bank 7 0.5 ps inside the SS window's end, bank 1 0.5 ps inside the FF window's end) | check-clock, dvt_top routing 6 |
-| core insertion delay | <= 595 ps to any flop, tiles included | 335.1 to 394.9 ps at SS, 195.5 to 241.6 ps at FF over 15,122 flops | check-clock, dvt_top routing 6 |
-| clk_axi insertion | <= 420 ps | 347.6 to 373.5 ps at SS | the same |
-| skew | <= 100 ps per clock; clk <= 65 ps at SS (release 1.1.1) | clk 59.8 ps at SS, 46.1 ps at FF; clk_axi 25.9 ps at SS; tile alone 25.8 ps at SS | the same |
-| adjacent tiles' clock | mean arrivals within 13 ps (specification, "Tile port budgets") | met: tile pins 171.2, 171.0, 170.8, 170.7, 167.6, 167.3, 167.6, 167.6 ps at SS and 103.0 to 100.7 ps at FF; adjacent pairs 0.2, 0.2, 0.1, 3.0, 0.3, 0.3, 0.0 ps apart at SS and at most 1.5 ps at FF (17.1 ps in 1.1) | check-clock, dvt_top routing 6 |
-| hold buffers | tile <= 800, top <= 1,500 (release 1.1) | tile 375 (1,419 in 1.0.1), top 1,140 (3,976; 1,208 in 1.1) | check-hold-buffers, dvt_tile routing 4, dvt_top routing 6 |
+| port budgets | trk_ 400 ps in, tag_ 360 ps out, s_axi_ 890 ps each way | met: setup at SS trk_ +211.0, tag_ +300.6, s_axi_ +141.9 in and +586.0 out; hold at FF +25.7, +52.2, +21.9 and +51.5 ps | dvt_top routing 7 (sign-off's timing report, func) |
+| SRAM check margin | setup x1.5, hold x1.2 (specification, "SRAM timing margin"); hold at the SRAM pins above 20 ps at SS (release 1.1.1) | SRAM pins: setup +114.1 ps at SS, hold +13.3 ps at FF and +63.0 ps at SS | dvt_top routing 7 |
+| SRAM clock skew | 50 to 95 ps ahead of the launching registers at SS, 30 to 65 ps at FF (specification, "SRAM clock skew") | 57.8 to 86.8 ps at SS, 40.6 to 57.5 ps at FF | check-clock, dvt_top routing 7 |
+| core insertion delay | <= 595 ps to any flop, tiles included | 336.3 to 399.1 ps at SS, 201.9 to 241.1 ps at FF over 15,123 flops | check-clock, dvt_top routing 7 |
+| clk_axi insertion | <= 420 ps | 346.9 to 366.2 ps at SS | the same |
+| skew | <= 100 ps per clock; clk <= 65 ps at SS (release 1.1.1) | clk 62.7 ps at SS, 39.2 ps at FF; clk_axi 19.3 ps at SS; tile alone 25.8 ps at SS | the same |
+| adjacent tiles' clock | mean arrivals within 13 ps (specification, "Tile port budgets") | met: tile pins 173.9, 173.7, 172.0, 172.1, 172.8, 173.2, 175.3, 175.1 ps at SS and 103.6 to 105.9 ps at FF; adjacent pairs at most 2.2 ps apart at SS and 1.3 ps at FF | check-clock, dvt_top routing 7 |
+| hold buffers | tile <= 800, top <= 1,500 (release 1.1) | tile 375, top 982 (1,140 in 1.1.1) | check-hold-buffers, dvt_tile routing 4, dvt_top routing 7 |
 | tile utilization, aspect | 58%, about 1:2 | 58.4% (checked as 58% within one point), 48.60 x 95.04 um (1:1.96) | check-utilization, dvt_tile routing 4 |
 | die area | tile <= 4,850 um2, top <= 74,500 um2 (goals of the locked limits); top <= 65,000 um2 (release 1.1) | tile 4,618.9 um2, top 60,171 um2 (568.512 x 105.84 um) | both sign-offs (goals) |
 | channels | <= 10 um | 5.40 um | check-utilization |
-| SLVT share per level | <= 28% of cells | tile 23.6%, top 7.0% | check-vt |
+| SLVT share per level | <= 28% of cells | tile 23.6%, top 5.5% | check-vt |
 | routing layers | tile M1-M5, top M1-M7, M8-M9 power | as specified; sign-off routing passes at both levels | both sign-offs |
-| static IR drop | <= 2% per rail (tile 0.3%, top 1.7%) | tile 0.19%; top 1.39% VDD, 1.42% VSS | both sign-offs |
-| power | (none) | top 135.0 mW on test=workload at TT, tiles included (134.8 mW in 1.1, 135.6 mW in 1.0.1); tile 6.40 mW (6.48 mW) | both sign-offs |
+| static IR drop | <= 2% per rail (tile 0.3%, top 1.7%) | tile 0.19%; top 1.41% VDD, 1.34% VSS | both sign-offs |
+| power | (none) | top 135.0 mW on test=workload at TT, tiles included; tile 6.40 mW | both sign-offs |
 | per-jet latency | <= 96 cycles | 58 cycles from the `clk` edge that samples the `event_end` word to the edge at which `tag_valid` rises (56 from the first buffer read; 59 from the cycle of the `event_end` word on `trk_data` to the cycle of the tag word on `tag_data`) | bench, test=latency |
 | full event | <= 504 cycles | 463 cycles for 16 jets of 16 tracks (JETS = 16), counted between the same edges (464 counted by cycles on the ports) | bench, test=workload |
-| scan | 17 chains, shift at 200 MHz | 17 chains of 119 to 951 stages shift through the final netlists; the tile's 16 chains change clock net 14 times for 15 clock groups | check-scan, tile floorplan check |
-| coverage | 90% of lines and branches | top lines 99.5%, branches 98.8%; tile 99.4% and 96.8% from the top-level bench alone, 100% and 100% with its own bench; no exclusion; the top's in CI | coverage, both sign-offs |
-| mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 30 of 30 and 17 of 20; tile 29 of 30 and 20 of 20 with its own bench (29 of 30 and 18 of 20 from the top-level bench alone, which binds at a release); every survivor has a review row | mutants, both sign-offs |
-| hand-off SDC | (the hand-off's) | every port slack of both levels, both modes and three corners equals sign-off's within 0.001 ps | check-handoff-sdc |
-| size | about 209,000 placed cells, 10 SRAMs | tile 17,337 placed cells (x 8) and the top's own 16,144, about 154,800 in all; 2 + 8 SRAMs | dvt_tile routing 4, dvt_top routing 6 |
+| scan | 17 chains, shift at 200 MHz | 17 chains of 119 to 952 stages shift through the final netlists (check-scan, routing 7); the tile's 16 chains change clock net 14 times for 15 clock groups | check-scan, tile floorplan check |
+| coverage | 90% of lines and branches | top lines 99.5%, branches 98.8%; tile 99.4% and 96.8% from the top-level bench alone, 100% and 100% with its own bench; no exclusion; the top's in CI | coverage, both sign-offs of release 1.1.1 (the present RTL's coverage item passes at both levels; its figures were not copied here) |
+| mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 30 of 30 and 17 of 20; tile 29 of 30 and 20 of 20 with its own bench (29 of 30 and 18 of 20 from the top-level bench alone, which binds at a release); every survivor has a review row | mutants, both sign-offs of release 1.1.1 (on the present RTL the top's item passes with the same survivors, 99, 102 and 103, and 22 and 27 set aside) |
+| hand-off SDC | (the hand-off's) | **fails** on the top in shift mode: five port-to-port paths from `s_axi_aresetn` read 370.2 ps (SS), 269.9 ps (TT) and 210.8 ps (FF) more slack than sign-off; every other port slack of both levels, modes and corners equals sign-off's within 0.001 ps | check-handoff-sdc, dvt_top routing 7 |
+| size | about 209,000 placed cells, 10 SRAMs | tile 17,337 placed cells (x 8) and the top's own 16,251, about 154,900 in all; 2 + 8 SRAMs | dvt_tile routing 4, dvt_top routing 7 |
 
 ## Status
 
@@ -117,31 +125,32 @@ commit 141afde mends the two faults of the AXI reset that the testbench's
 
 Open and weaknesses:
 
-- The top on the RTL of 141afde (run record "dvt_top routing 7") is not signed off.
-  `make handoff` stops where the view script checks the top's Liberty model:
-  `s_axi_aresetn` now reaches the AXI ready and response valid outputs through the
-  reset synchronizer's scan bypass and the new AND gates, and the model's setup
-  margin for the pin (185.0 ps) no longer equals the measured one (1,138.4 ps). Its
-  sign-off, check-own, runs/signoff.csv and handoff/ wait on that; they still hold
-  routing 6.
-- Routing 7's ECO stage was run with its full reroute forced. The stage of 6ae17ab,
-  which after `DRT-1231` routes the changed clock nets again with the signal nets, has
-  not been run through that path, and `make signoff` has not run from a clean clone on
-  6ae17ab or later (run record "make signoff 6").
-- On routing 7 the routed SRAMs came out 10 to 15 ps less ahead at FF than the tree
-  step's estimate, and the ECO stage moved three heads up the tree; their windows have
-  not been read on the final top.
+- The top on the RTL of 141afde is not signed off. On routing 7 with ECO run 4, both
+  levels give SIGNOFF PASS and every own check but one passes; check-handoff-sdc fails
+  in shift mode. With `scan_mode` at 1, `s_axi_aresetn` reaches `s_axi_awready`,
+  `s_axi_wready`, `s_axi_arready`, `s_axi_bvalid` and `s_axi_rvalid` through the
+  reset synchronizer's scan bypass and the AND gates of 141afde, a port-to-port path
+  under the pin's `set_max_delay -ignore_clock_latency`. There the hand-off SDC, whose
+  input and output delays carry the clock arrivals as numbers, reads 370.2 ps more
+  slack at SS than sign-off, which counts the budgets from the clock arrival at a
+  reference register: the hand-off SDC is optimistic on those five paths. Not mended.
+- `make signoff` has not run from a clean clone on the flow of 0a96206 (run record
+  "make signoff 7" was stopped at the top's detailed route on ef0b479). Routing 7's
+  ECO run 4 was built in a copy of the work tree's build folder, on the base route
+  that the clean clones of "make signoff 6" rebuilt to the same files.
+- The ECO stage's new rule for an SRAM too little ahead at FF (its head one net up,
+  one delay stage on its last buffer) is not read before routing: the session's
+  reading of a move is wrong, since the changed nets lose their parasitics, so the
+  stage relies on check-clock after it. On routing 7 it brought banks 2 and 4 from
+  51.3 and 47.5 ps ahead at SS to 81.4 and 84.1 ps.
 
-- The SRAM clock windows are met with little room at two SRAMs: bank 7 is 94.5 ps
-  ahead at SS against the window's 95 ps end, and bank 1 30.5 ps ahead at FF against
-  its 30 ps end; the top's worst hold, +3.9 ps at FF, is at bank 1's write data. The
-  tree step's placement estimate misses single SRAMs by up to 15 ps either way once
-  routed. The ECO stage corrects an SRAM that is too little ahead at FF only, and when
-  it sizes a feed's head it routes the balanced net that the head taps again, which
-  moved the SRAMs fed from the east tap about 5 ps further ahead on routing 6 (run
-  record "dvt_top routing 6"). It reads FF about 5 ps lower than check-clock.
-- Setup at SS fell from +58.0 ps (1.1) to +38.1 ps, on the parser's event-number path
-  from `u_axi_regs.enable_reg` across the die.
+- The tree step's placement estimate misses single SRAMs by up to 23 ps once routed
+  (banks 2 and 4 on routing 7), so the top relies on the ECO stage for the SRAM
+  windows. It reads FF about 6 ps lower than check-clock. On routing 7 the SRAMs
+  came out 57.8 to 86.8 ps ahead at SS and 40.6 to 57.5 ps at FF, 8.2 ps inside the
+  SS window's 95 ps end at bank 7.
+- Setup at SS is +36.8 ps on routing 7 (+58.0 ps in 1.1, +38.1 ps in 1.1.1), on
+  `u_peak_finder.sum_count[0][29]_reg/D` from bank 3's read data.
 - The flat and view timing checks hold the clock gates' test enables at 0 in shift
   mode. OpenSTA in the installed OpenROAD disables the gate's unconditioned clock arc
   when the conditional arc's condition (ENA + !ENA * SE) is true at SE = 1, and that
