@@ -216,7 +216,9 @@ enters and leaves reset three cycles of its own clock after the pin changes. Eac
 reset must stay low for at least 16 cycles of its own clock (``clk`` for ``rst_n``,
 ``clk_axi`` for ``s_axi_aresetn``), and both clocks must run throughout.
 
-While the core is in reset, words on ``trk_`` are ignored and ``tag_valid`` is 0.
+While the core is in reset, words on ``trk_`` are ignored. ``tag_valid`` is 0 from the
+second cycle in which the core is in reset. In the first, a tag word can still be on
+``tag_data``.
 While the AXI domain is in reset, ``s_axi_awready``, ``s_axi_wready`` and
 ``s_axi_arready`` are 0, so no transfer is accepted, and ``s_axi_bvalid`` and
 ``s_axi_rvalid`` are 0. The master resets its own side with ``s_axi_aresetn`` as AXI

@@ -1080,8 +1080,9 @@ enters and leaves reset k + 1 cycles after the top, with the same length.
 Core reset alone
    The parser, the buffers' state, the scheduler, the tiles, the bank units, the
    peak finder, the status counters and the configuration sender restart.
-   ``tag_valid`` is 0 and input on ``trk_`` is ignored while the core is in reset.
-   The register map keeps its values and AXI4-Lite transfers go on. After release
+   Input on ``trk_`` is ignored while the core is in reset. ``tag_valid`` is 0 from
+   the second cycle in which the core is in reset. In the first, a tag word can
+   still be on ``tag_data``. The register map keeps its values and AXI4-Lite transfers go on. After release
    the banks are swept to zero (128 cycles), the whole map is sent again, and the
    parser discards input up to and including the first event end. The first whole
    event after that gets event number 0.
