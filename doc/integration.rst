@@ -72,19 +72,21 @@ found on one side only fails the check, as does a missing or unreadable file. Si
 the check reads sign-off's reports, ``make signoff`` runs it in ``make check-own``
 after both levels' sign-off runs.
 
+One bound needs more than numbers. Under ``set_max_delay -ignore_clock_latency``,
+sign-off drops the output delay's reference arrival at an output port, as capture
+latency, and keeps the input delay's at the start. With ``scan_mode`` at 1 the top has
+such paths, from ``s_axi_aresetn`` through the reset synchronizer's scan bypass and
+the AND gates to ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
+``s_axi_bvalid`` and ``s_axi_rvalid``. Since the output delays are written with the
+late arrival in them, the writer adds, for each such bound and each group of outputs,
+a ``set_max_delay -from -to`` of the bound less that late arrival, at the end of the
+file.
+
 On the present databases (run records "dvt_tile routing 4" and "dvt_top routing 7",
-ECO run 4) every level, mode and corner passes, with a largest difference of 0.001 ps
-in each, except the top in shift mode. There five port-to-port paths, from
-``s_axi_aresetn`` to ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
-``s_axi_bvalid`` and ``s_axi_rvalid``, read more slack through the hand-off SDC than in
-sign-off, by 370.2 ps at slow, 269.9 ps at typical and 210.8 ps at fast: the late
-``clk_axi`` arrival of each corner. These paths exist only with ``scan_mode`` at 1,
-through the reset synchronizer's scan bypass and the AND gates in front of the five
-outputs, and the pin's ``set_max_delay -ignore_clock_latency`` bounds them. The
-hand-off SDC is optimistic on them, and is not yet mended. Elsewhere the differences
-come from the clock arrivals, which the SDC files give to 0.001 ps, and from the
-rounding of both reports. The worst slacks are sign-off's, in ps; the check prints
-no worst slack for the top's failing shift rows:
+ECO run 4, hand-off of the writer of this version) every level, mode and corner
+passes, with a largest difference of 0.001 ps in each. The differences come from the
+clock arrivals, which the SDC files give to 0.001 ps, and from the rounding of both
+reports. The worst slacks are sign-off's, in ps:
 
 ==========  =====  =======  ==========  ===========  ==========
 Level       Mode   Corner   Port paths  Worst setup  Worst hold
@@ -98,9 +100,9 @@ dvt_tile    shift  fast     580         2318.900     11.197
 dvt_top     func   slow     553         141.925      29.668
 dvt_top     func   typical  559         287.626      23.646
 dvt_top     func   fast     560         328.314      18.132
-dvt_top     shift  slow     1042        5 differ     -
-dvt_top     shift  typical  1048        5 differ     -
-dvt_top     shift  fast     1049        5 differ     -
+dvt_top     shift  slow     1042        1371.138     29.668
+dvt_top     shift  typical  1048        1555.751     23.646
+dvt_top     shift  fast     1049        1659.988     18.132
 ==========  =====  =======  ==========  ===========  ==========
 
 The top's count changes with the corner because some endpoints' worst path starts at

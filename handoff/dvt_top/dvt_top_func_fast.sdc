@@ -106,3 +106,15 @@ set_input_delay -clock clk_axi -max 922.763 [get_ports {scan_in[16]}]
 set_input_delay -clock clk_axi -min 185.096 [get_ports {scan_in[16]}]
 set_output_delay -clock clk_axi -max 501.237 [get_ports {scan_out[16]}]
 set_output_delay -clock clk_axi -min -185.096 [get_ports {scan_out[16]}]
+
+# Port-to-port paths under a -ignore_clock_latency bound: sign-off counts
+# no reference arrival at the output, so the bound is less the late
+# arrival that the output delays above carry
+set_max_delay 660.256 -ignore_clock_latency -from [get_ports rst_n] -to $core_scan_outputs
+set_max_delay 660.256 -ignore_clock_latency -from [get_ports rst_n] -to $tag_outputs
+set_max_delay 680.237 -ignore_clock_latency -from [get_ports rst_n] -to $axi_outputs
+set_max_delay 680.237 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {scan_out[16]}]
+set_max_delay 1551.256 -ignore_clock_latency -from [get_ports s_axi_aresetn] -to $core_scan_outputs
+set_max_delay 1551.256 -ignore_clock_latency -from [get_ports s_axi_aresetn] -to $tag_outputs
+set_max_delay 1571.237 -ignore_clock_latency -from [get_ports s_axi_aresetn] -to $axi_outputs
+set_max_delay 1571.237 -ignore_clock_latency -from [get_ports s_axi_aresetn] -to [get_ports {scan_out[16]}]

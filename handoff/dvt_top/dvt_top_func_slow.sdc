@@ -106,3 +106,15 @@ set_input_delay -clock clk_axi -max 1082.167 [get_ports {scan_in[16]}]
 set_input_delay -clock clk_axi -min 322.504 [get_ports {scan_in[16]}]
 set_output_delay -clock clk_axi -max 341.833 [get_ports {scan_out[16]}]
 set_output_delay -clock clk_axi -min -322.504 [get_ports {scan_out[16]}]
+
+# Port-to-port paths under a -ignore_clock_latency bound: sign-off counts
+# no reference arrival at the output, so the bound is less the late
+# arrival that the output delays above carry
+set_max_delay 519.252 -ignore_clock_latency -from [get_ports rst_n] -to $core_scan_outputs
+set_max_delay 519.252 -ignore_clock_latency -from [get_ports rst_n] -to $tag_outputs
+set_max_delay 520.833 -ignore_clock_latency -from [get_ports rst_n] -to $axi_outputs
+set_max_delay 520.833 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {scan_out[16]}]
+set_max_delay 1410.252 -ignore_clock_latency -from [get_ports s_axi_aresetn] -to $core_scan_outputs
+set_max_delay 1410.252 -ignore_clock_latency -from [get_ports s_axi_aresetn] -to $tag_outputs
+set_max_delay 1411.833 -ignore_clock_latency -from [get_ports s_axi_aresetn] -to $axi_outputs
+set_max_delay 1411.833 -ignore_clock_latency -from [get_ports s_axi_aresetn] -to [get_ports {scan_out[16]}]

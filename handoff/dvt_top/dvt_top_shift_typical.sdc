@@ -100,3 +100,15 @@ set_input_delay -clock clk_axi -min 235.960 $axi_inputs
 set axi_outputs [get_ports -filter "direction == output" s_axi_*]
 set_output_delay -clock clk_axi -max 1730.120 $axi_outputs
 set_output_delay -clock clk_axi -min -235.960 $axi_outputs
+
+# Port-to-port paths under a -ignore_clock_latency bound: sign-off counts
+# no reference arrival at the output, so the bound is less the late
+# arrival that the output delays above carry
+set_max_delay 3717.290 -ignore_clock_latency -from [get_ports rst_n] -to $core_scan_outputs
+set_max_delay 3717.290 -ignore_clock_latency -from [get_ports rst_n] -to $tag_outputs
+set_max_delay 3730.120 -ignore_clock_latency -from [get_ports rst_n] -to $axi_outputs
+set_max_delay 3730.120 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {scan_out[16]}]
+set_max_delay 3717.290 -ignore_clock_latency -from [get_ports s_axi_aresetn] -to $core_scan_outputs
+set_max_delay 3717.290 -ignore_clock_latency -from [get_ports s_axi_aresetn] -to $tag_outputs
+set_max_delay 3730.120 -ignore_clock_latency -from [get_ports s_axi_aresetn] -to $axi_outputs
+set_max_delay 3730.120 -ignore_clock_latency -from [get_ports s_axi_aresetn] -to [get_ports {scan_out[16]}]
