@@ -9,10 +9,8 @@ specified in the Mahanadi-DVT interface, and its design in the Mahanadi-DVT
 specification. These notes cover what the chip must provide and what it gets.
 
 The present databases are the tile of run record "dvt_tile routing 4" and the top of
-run record "dvt_top routing 7" (ECO run 4), on the RTL of commit 141afde. Both pass
-sign-off's items, and the own checks pass except the hand-off SDC check in shift mode
-(`Hand-off views`_ below), so the top on this RTL is not yet signed
-off; the last top signed off whole is that of "dvt_top routing 6" (release 1.1.1).
+run record "dvt_top routing 7" (ECO run 4), on the RTL of commit 141afde. Both give
+SIGNOFF PASS, and the own checks pass on them.
 Figures marked as measured come from the present databases and from the project's own
 checks on them, and each names its run. The hand-off views committed in ``handoff/``
 are those of the present databases.

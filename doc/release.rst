@@ -4,14 +4,15 @@ Mahanadi-DVT releases
 Release 1.1.2
 =============
 
-Release 1.1.2 is in progress and is not signed off. It is release 1.1.1 with two
-faults of the AXI reset mended in the top's RTL (commit 141afde) and the top laid out
-again from its synthesis (run record "dvt_top routing 7", ECO run 4). The tile's RTL
-and database are those of 1.1.1, and the clean clones of run records "make signoff 6"
-and "make signoff 7" rebuilt the tile to the same file. On the new top the top's
-sign-off and every own check pass except check-handoff-sdc, which fails in shift mode
-on five port-to-port paths from ``s_axi_aresetn`` (see "Open in 1.1.2"); both levels
-give SIGNOFF PASS. ``make signoff`` has not run from a clean clone on this flow.
+Release 1.1.2 is release 1.1.1 with two faults of the AXI reset mended in the top's
+RTL (commit 141afde) and the top laid out again from its synthesis (run record
+"dvt_top routing 7", ECO run 4). The tile's RTL and database are those of 1.1.1, and
+the clean clones of run records "make signoff 6" to "make signoff 8" rebuilt the tile
+to the same file. Both levels give SIGNOFF PASS on the new top, and every own check
+passes (run record "dvt_top routing 7", "The hand-off SDC in shift mode").
+Both levels' release bars pass on it (top 32 passed, tile 29), and ``make signoff`` ran
+from a clean clone to its end and rebuilt every database to the same file (run record
+"make signoff 8").
 
 Changes in 1.1.2
 ----------------
@@ -37,32 +38,39 @@ Changes in 1.1.2
   feed's head or moves one onto an H-tree net, and gives an SRAM that is too little
   ahead at FF the feed of its in-window neighbours: its head one net up and one delay
   stage on its last buffer (commit 0a96206).
+- Under a ``set_max_delay -ignore_clock_latency`` bound, the hand-off SDC gives each
+  port-to-port path the bound less the late clock arrival that its output delay
+  carries, as sign-off counts no reference arrival at the output there (commit
+  409d8e9). The top's hand-off SDC in shift mode was optimistic by that arrival on the
+  five paths from ``s_axi_aresetn`` to the gated AXI outputs.
 - The testbench is the locked one of this release: its AXI monitor judges the ready
   signals and response valids from the first cycle of the AXI reset, and
   ``test=reset_axi`` adds seven events started around an AXI reset.
+- The interface and the specification say that ``tag_valid`` is 0 from the second
+  cycle of a core reset, and that a tag word can still be on ``tag_data`` in the first.
 - The interface and the specification give the latency count, ``STATUS[1]`` in a core
   reset, when each counter includes what it counts, when a write is in the map and
   when a draining buffer takes a new event.
 
-Figures of 1.1.2 so far
------------------------
+Figures of 1.1.2
+----------------
 
 Routing 7 with ECO run 4, sign-off's extraction (check-clock for the clock rows):
-SIGNOFF PASS at both levels; setup +36.8 ps at SS; hold +8.7 ps at FF; 982 hold
-buffers; 2,415.8 um2 of the top's own cells; SRAMs 57.8 to 86.8 ps ahead at SS and 40.6 to 57.5 ps
-at FF; tile clock pins 172.0 to 175.3 ps at SS, adjacent tiles at most 2.2 ps apart;
-clk skew 62.7 ps at SS and 39.2 ps at FF; static IR drop 1.41% (VDD) and 1.34% (VSS);
-135.0 mW on the workload (run record "dvt_top routing 7").
+SIGNOFF PASS at both levels (top 31 passed, tile 29); setup +36.8 ps at SS;
+hold +8.7 ps at FF; 982 hold buffers; 2,415.8 um2 of the top's own cells; SRAMs 57.8 to
+86.8 ps ahead at SS and 40.6 to 57.5 ps at FF; tile clock pins 172.0 to 175.3 ps at
+SS, adjacent tiles at most 2.2 ps apart; clk skew 62.7 ps at SS and 39.2 ps at FF;
+static IR drop 1.41% (VDD) and 1.34% (VSS); 135.0 mW on the workload (run record
+"dvt_top routing 7").
 
 Open in 1.1.2
 -------------
 
-- check-handoff-sdc fails on the top in shift mode. With ``scan_mode`` at 1,
-  ``s_axi_aresetn`` reaches the five gated AXI outputs through the reset
-  synchronizer's scan bypass, a port-to-port path under the pin's ``set_max_delay
-  -ignore_clock_latency``; the hand-off SDC reads 370.2 ps (SS), 269.9 ps (TT) and
-  210.8 ps (FF) more slack on it than sign-off, which is optimistic.
-- ``make signoff`` has not run from a clean clone on the flow of this release.
+- The ECO stage's rule for an SRAM too little ahead at FF is not read before
+  routing, since the changed nets lose their parasitics in its session; check-clock
+  judges it after the route.
+- The tree step's placement estimate missed banks 2 and 4 by about 20 ps at SS once
+  routed, so the SRAM windows rest on the ECO stage.
 
 Release 1.1.1
 =============

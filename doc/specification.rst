@@ -1253,9 +1253,9 @@ outline of `Tile outline`_, and both gave SIGNOFF PASS (run records "dvt_tile ro
 
 The second, at commit 141afde, mends two faults of the AXI reset in the top that the
 runs ``test=reset_axi`` and ``test=reset_both`` showed (its commit message gives the
-failing runs). The tile's RTL and database are unchanged. The top on this RTL is routed
-(run record "dvt_top routing 7") but not yet signed off, so the signed-off databases
-are still those of release 1.1.1, built from the RTL of commit fe15cf6.
+failing runs). The tile's RTL and database are unchanged. The top on this RTL was laid
+out again from its synthesis (run record "dvt_top routing 7"), and both levels give
+SIGNOFF PASS on it.
 
 Coverage runs in CI with the mutants (``make mutants``). The twelve bench runs together
 reach all but three points of the RTL's lines and branches, which is above the 90%

@@ -357,5 +357,42 @@ check-clock (sign-off's extraction)::
 Flat timing: channels at least +445.6 ps of setup at SS and +37.4 ps of hold at FF
 (tiles 3 to 4), top to tile 0 +407.8 and +16.1 ps, tile 7 to top +473.6 and +25.6 ps.
 
-Not run: ``make signoff`` from a clean clone on this flow, and the release bars
-(``signoff run --release``).
+The hand-off SDC in shift mode
+------------------------------
+
+The five differences are each the late ``clk_axi`` arrival that the hand-off SDC
+gives at its corner (370.167 ps at slow, 269.880 ps at typical, 210.763 ps at fast).
+In the hand-off SDC both the input delay of ``s_axi_aresetn`` and the outputs' output
+delays carry that arrival as numbers, so on a port-to-port path it cancels. Sign-off
+reads 0.370 ns less at SS: under ``set_max_delay -ignore_clock_latency`` it keeps the
+input delay's reference arrival at the start and drops the output delay's as capture
+latency, so that the output's required time is the bound less its budget alone.
+
+Commit 409d8e9 makes ``flow/handoff/write_sdc.tcl`` add, at the end of each hand-off
+SDC, a ``set_max_delay -from -to`` for each ``-ignore_clock_latency`` bound and each
+group of outputs of one clock reference, of the bound less that reference's late
+arrival (at SS in shift mode, 3,629.833 ps from ``s_axi_aresetn`` to
+``$axi_outputs``), and stop on any other form of such a bound. One session of the
+writer on the top's shift mode at slow, and ``make handoff-sdc/dvt_top/shift/slow``
+on a copy of the hand-off with its output, passed (1,042 port slacks, largest
+difference 0.001 ps). ``make handoff`` on this build then rewrote only the top's six
+SDC files; its Liberty and LEF views came out the same. ``make check-handoff-sdc``
+passed on all twelve sets, each within 0.001 ps; the top in shift mode reads
++1,371.138 ps of worst setup at slow, sign-off's figure.
+
+With the new hand-off committed, ``signoff run signoff/dvt_top.toml -j 6 --record``
+(58 minutes) gave SIGNOFF PASS, 31 passed, with the figures of ECO run 4 above
+(runs/signoff.csv unchanged), and ``make check-own`` on the same build
+(28 minutes)::
+
+   handoff_sdc dvt_top shift slow: PASS  1042 port slacks, largest difference 0.001 ps, worst setup 1371.138 ps, worst hold 29.668 ps
+   handoff_sdc dvt_top shift typical: PASS  1048 port slacks, largest difference 0.001 ps, worst setup 1555.751 ps, worst hold 23.646 ps
+   handoff_sdc dvt_top shift fast: PASS  1049 port slacks, largest difference 0.001 ps, worst setup 1659.988 ps, worst hold 18.132 ps
+   check-handoff-sdc: PASS
+   check-own: PASS
+
+The release bars on the same build, at 409d8e9 with this record's edits not yet
+committed, each with its own ``--out``: ``signoff run signoff/dvt_top.toml -j 6
+--release`` gave SIGNOFF PASS, 32 passed (record 17 of 17, faults 11 of 11; 57
+minutes), and ``signoff run signoff/dvt_tile.toml -j 6 --release`` gave SIGNOFF PASS,
+29 passed (41 minutes).

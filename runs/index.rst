@@ -310,7 +310,7 @@ area of the level's own logic.
      - make_signoff_5.rst
    * - route 7
      - dvt_top
-     - the RTL of 141afde from synthesis; tree step with late nets (f9fde34); first ECO SIGNOFF FAIL (faults: check-clock, banks 2 and 4 out of their windows); ECO run 4 (0a96206): SIGNOFF PASS, check-handoff-sdc fails in shift mode
+     - the RTL of 141afde from synthesis; tree step with late nets (f9fde34); first ECO SIGNOFF FAIL (faults: check-clock, banks 2 and 4 out of their windows); ECO run 4 (0a96206): SIGNOFF PASS, check-handoff-sdc failed in shift mode until the hand-off writer of 409d8e9, then check-own PASS
      - +36.8 (ECO run 4)
      - 0
      - +8.7 (FF)
@@ -338,3 +338,13 @@ area of the level's own logic.
      - not reached
      - not reached
      - make_signoff_7.rst
+   * - make signoff 8
+     - both
+     - clean clone of 9628380, fast-forwarded to 409d8e9 during the tile's flow (no database input changed); both levels SIGNOFF PASS, check-own PASS; every database the same file as route 7's ECO run 4
+     - +36.8
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0 (sign-off, sampled)
+     - 2,415.8 (sign-off)
+     - make_signoff_8.rst

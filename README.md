@@ -16,25 +16,23 @@ AXI4-Lite slave holds its ready and response valid outputs at 0 from the first c
 of its reset. The tile's RTL and database are unchanged.
 
 The top on this RTL is run record "dvt_top routing 7", with the ECO stage of commit
-0a96206 (ECO run 4 in that record), built in the work tree. On it the top's sign-off
-gives **SIGNOFF PASS** (31 passed), and so does the tile's on its unchanged database
-with the present testbench (29 passed), but `make check-own` passes every check but
-one: **check-handoff-sdc fails in shift mode** on five port-to-port paths from
-`s_axi_aresetn` to the gated AXI outputs, where the hand-off SDC reads 370.2 ps (SS)
-more slack than sign-off. So the top on the present RTL is **not signed off**, and
-`make signoff` on main does not pass. `make signoff` has not run from a clean clone on
-this flow (run record "make signoff 7" stopped at the top's detailed route, with the
-tile and the top's global route rebuilt to the same files). doc/release.rst, "Release
-1.1.2", lists the changes and what is open.
+0a96206 (ECO run 4 in that record) and the hand-off writer of commit 409d8e9. On it
+the top's sign-off gives **SIGNOFF PASS** (31 passed), and so does the tile's on its
+unchanged database with the present testbench (29 passed), and `make check-own`
+passes. Both levels' release bars (`signoff run --release`) pass on it too.
+`make signoff` ran from a clean clone to its end (run record "make signoff 8": started
+on 9628380 and fast-forwarded to 409d8e9 during the tile's flow, the commits between
+changing no input of a database) and rebuilt every database to the same file; both
+sign-offs and `make check-own` passed there. The figures come from the build of
+commit 409d8e9. doc/release.rst, "Release 1.1.2", lists the changes and what is open.
 
-The figures in the table below come from that top (commit 0a96206's flow, ECO run 4),
-with sign-off's extraction and the tile of "dvt_tile routing 4", except where a row
-names release 1.1.1. The last databases signed off whole are those of release 1.1.1,
-on the RTL before 141afde: the tile of run record "dvt_tile routing 4" and the top of
-run record "dvt_top routing 6", built by the flow at commit 0467874, both SIGNOFF PASS
-from the installed `signoff` command (version 1.6d), with the release bars at the
-release commit f7a93e4, and `make signoff` ran from a clean clone of f7a93e4 to its
-end (run record "make signoff 5").
+The figures in the table below come from that top (ECO run 4), with sign-off's
+extraction and the tile of "dvt_tile routing 4", except where a row names release
+1.1.1. The databases of release 1.1.1, on the RTL before 141afde, are the tile of run
+record "dvt_tile routing 4" and the top of run record "dvt_top routing 6", built by
+the flow at commit 0467874, both SIGNOFF PASS from the installed `signoff` command
+(version 1.6d), with the release bars at the release commit f7a93e4 (run record
+"make signoff 5").
 
 ## Targets and measured results
 
@@ -65,7 +63,7 @@ end (run record "make signoff 5").
 | scan | 17 chains, shift at 200 MHz | 17 chains of 119 to 952 stages shift through the final netlists (check-scan, routing 7); the tile's 16 chains change clock net 14 times for 15 clock groups | check-scan, tile floorplan check |
 | coverage | 90% of lines and branches | top lines 99.5%, branches 98.8%; tile 99.4% and 96.8% from the top-level bench alone, 100% and 100% with its own bench; no exclusion; the top's in CI | coverage, both sign-offs of release 1.1.1 (the present RTL's coverage item passes at both levels; its figures were not copied here) |
 | mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 30 of 30 and 17 of 20; tile 29 of 30 and 20 of 20 with its own bench (29 of 30 and 18 of 20 from the top-level bench alone, which binds at a release); every survivor has a review row | mutants, both sign-offs of release 1.1.1 (on the present RTL the top's item passes with the same survivors, 99, 102 and 103, and 22 and 27 set aside) |
-| hand-off SDC | (the hand-off's) | **fails** on the top in shift mode: five port-to-port paths from `s_axi_aresetn` read 370.2 ps (SS), 269.9 ps (TT) and 210.8 ps (FF) more slack than sign-off; every other port slack of both levels, modes and corners equals sign-off's within 0.001 ps | check-handoff-sdc, dvt_top routing 7 |
+| hand-off SDC | (the hand-off's) | every port slack of both levels, modes and corners equals sign-off's within 0.001 ps, the top's port-to-port paths in shift mode included | check-handoff-sdc, dvt_top routing 7 (hand-off of 409d8e9) |
 | size | about 209,000 placed cells, 10 SRAMs | tile 17,337 placed cells (x 8) and the top's own 16,251, about 154,900 in all; 2 + 8 SRAMs | dvt_tile routing 4, dvt_top routing 7 |
 
 ## Status
@@ -116,7 +114,11 @@ commit 141afde mends the two faults of the AXI reset that the testbench's
   (commit 69c4a04); tried by placing a buffer on a tap of a placed top, and not needed
   by any build since.
 - `make handoff` writes the hand-off of both levels, and its text views are committed in
-  handoff/, which sign-off compares with each build.
+  handoff/, which sign-off compares with each build. Under a `set_max_delay
+  -ignore_clock_latency` bound, each port-to-port path gets the bound less the late
+  clock arrival that its output delay carries (commit 409d8e9): without it the top's
+  hand-off SDC in shift mode read 370.2 ps (SS) more slack than sign-off on the five
+  paths from `s_axi_aresetn` to the gated AXI outputs, and check-handoff-sdc failed.
 - Each own check has a planted fault in the top's sign-off configuration, and sign-off's
   faults item sees each one fail. The hand-off SDC check reads sign-off's own timing
   reports, which a fault's copy of the project lacks, so its failure on a shifted budget
@@ -125,19 +127,8 @@ commit 141afde mends the two faults of the AXI reset that the testbench's
 
 Open and weaknesses:
 
-- The top on the RTL of 141afde is not signed off. On routing 7 with ECO run 4, both
-  levels give SIGNOFF PASS and every own check but one passes; check-handoff-sdc fails
-  in shift mode. With `scan_mode` at 1, `s_axi_aresetn` reaches `s_axi_awready`,
-  `s_axi_wready`, `s_axi_arready`, `s_axi_bvalid` and `s_axi_rvalid` through the
-  reset synchronizer's scan bypass and the AND gates of 141afde, a port-to-port path
-  under the pin's `set_max_delay -ignore_clock_latency`. There the hand-off SDC, whose
-  input and output delays carry the clock arrivals as numbers, reads 370.2 ps more
-  slack at SS than sign-off, which counts the budgets from the clock arrival at a
-  reference register: the hand-off SDC is optimistic on those five paths. Not mended.
-- `make signoff` has not run from a clean clone on the flow of 0a96206 (run record
-  "make signoff 7" was stopped at the top's detailed route on ef0b479). Routing 7's
-  ECO run 4 was built in a copy of the work tree's build folder, on the base route
-  that the clean clones of "make signoff 6" rebuilt to the same files.
+- The lock item is not applicable in a clone that stands where sign-off finds no
+  locked limits (run record "make signoff 8"); it passes in the work tree.
 - The ECO stage's new rule for an SRAM too little ahead at FF (its head one net up,
   one delay stage on its last buffer) is not read before routing: the session's
   reading of a move is wrong, since the changed nets lose their parasitics, so the
